@@ -1,0 +1,179 @@
+ALMADA-DPA design review
+========================
+
+Before design work began, the plan was reviewed against the requirements
+alone. The reviewers worked concrete cases through it in three passes
+(ordinary operation, limits and mode changes, and budgets) and recorded only
+faults they could show with a failing case. A second reading of the corrected
+plan added DR-15 to DR-19. Every fix below is now part of the plan and of
+*ALMADA-DPA interface*.
+
+The tests are runs of the testbench, named by their ``+test=`` argument.
+Layout findings are covered by runs of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lane 1 loaded B of group g in cycle 4g + 1 and kept it until 4g + 4,
+       when A already carried row 0 of group g + 1, so lanes 1 to 3 paired
+       the wrong groups in 48 of the 128 results of every pass.
+     - Serious
+     - B goes into a staging register per lane, and every working register
+       loads at the rotation boundary.
+     - fp8, bf16, with a different B column in every lane
+   * - DR-2
+     - An A buffer needs 256 SRAM write cycles and a B buffer 528 beats.
+       With A written one beat at a time and B refilled for every pass, the
+       engine fell to between 83 and 254 MACs per cycle.
+     - Serious
+     - A beats enter a holding register, and the plan states the conditions
+       for full throughput, to which the throughput run is built.
+     - workload (``fp8_macs_per_cycle``, ``bf16_macs_per_cycle``)
+   * - DR-3
+     - In BF16 a lane reloaded four B values every rotation but used only two
+       per row, so half of every B read was thrown away.
+     - Moderate
+     - The working register serves two rotations as two pairs, and B is read
+       in alternate rotations.
+     - bf16, in both rounding modes
+   * - DR-4
+     - A fifth lane needs 10 bytes per cycle into each tile and a fifth B
+       SRAM per buffer, beyond the 64-byte network and the 11 SRAMs.
+     - Moderate
+     - LANES is 3 or 4, and the plan gives the reason.
+     - First synthesis (runs/synthesis.rst) at both counts, lanes
+   * - DR-5
+     - The network's selects changed at a job boundary while two words of the
+       previous job were still in stages 5 to 11, which misrouted them.
+     - Moderate
+     - The pattern index travels with every word through the network's
+       registers.
+     - patterns, with back-to-back passes that alternate patterns, the
+       transpose among them
+   * - DR-6
+     - Eight E4M3 products of the largest magnitude and one sign reach 8 x
+       225 x 2^20 = 1.89 x 10^9 in the window, above 2^30.
+     - Minor
+     - The adder tree is 32 bits wide and signed.
+     - fp8, with eight largest products of one sign
+   * - DR-7
+     - A fill of A0 for the next job while the current job still read A0
+       left word 255 unwritten after a one-cycle gap in the fill, and the
+       next job read stale A.
+     - Serious
+     - Each buffer has a full flag, set by its last beat and cleared by the
+       release of its last pass. A beat for a full buffer waits.
+     - buffers
+   * - DR-8
+     - With the sequencer idle in reset, result valid flags behind a closed
+       clock gate saw no edge and stayed unknown, and in mid-traffic they
+       kept stale results.
+     - Serious
+     - Every clock gate is open while its domain is in reset.
+     - Four-state simulation after reset, reset_clk with results pending
+   * - DR-9
+     - An APB rewrite of a pattern spans about 230 clk cycles and lands on
+       cycles that vary by one, so a pass on that pattern gave results that
+       no model could predict.
+     - Moderate
+     - A pattern in use cannot be changed. The wait first chosen became an
+       error response (DR-19).
+     - patterns
+   * - DR-10
+     - An APB write fell between the sequencer's counter read and its
+       write-back, and a 64-bit counter written as two words could be
+       advanced between them.
+     - Moderate
+     - The sequencer holds the seed SRAM from read to write-back, and a
+       counter write is staged and committed with its high word.
+     - seeds, which races counter writes against passes and reruns a pass
+       from the restored counter
+   * - DR-11
+     - ``cmd_ready`` was still high at the edge where the queue cleared, so
+       a command was taken and lost.
+     - Moderate
+     - A domain is in reset while its synchronized reset is asserted, and
+       that signal forces every ready low. The crossing between the clocks
+       is a four-phase handshake, which survives either reset alone.
+     - reset_clk, reset_pclk, each with valid held high and an access in the
+       first cycle after the reset
+   * - DR-12
+     - Sizing the area outside the tiles at 46% gave a 373 x 233 um die and a
+       79 um band, shorter than a B SRAM with its halos (88 um).
+     - Serious
+     - The B SRAMs and the routing beside them set the band at about 110 um,
+       the die follows, and the 46% applies to the band.
+     - Floorplan run with its macro placement, utilization check
+   * - DR-13
+     - With the tile's grid ending on M6, only M6 over the band crossed the B
+       SRAMs east to west, 1,312 tracks for about 1,650 nets.
+     - Serious
+     - The tile's grid ends on M5, so the top routes M6 over both tile rows,
+       and the tile's result port is 32 bits wide.
+     - Global route of the top without overflow, with its congestion map
+   * - DR-14
+     - Counted unit by unit, the tile needs 28,000 to 30,000 cells and the
+       top 19,000 to 21,000 (about 11,000 in the network), so the estimates
+       had no margin.
+     - Moderate
+     - Cells are counted at the first synthesis, LANES is set from the
+       count, and the floorplan is sized from the measured areas.
+     - First synthesis (runs/synthesis.rst)
+   * - DR-15
+     - The last B read released B0, and a waiting scale beat reached the
+       tiles' scale store about five cycles later, while the last group still
+       had to be scaled with the old scales.
+     - Serious
+     - A B buffer is released 12 cycles after its last read, and each lane
+       takes its scale at the working-register load and carries it with the
+       group.
+     - buffers
+   * - DR-16
+     - With the result port stalled, the next pass would overwrite results
+       not yet sent, since each accumulator has one result register.
+     - Serious
+     - The last rotation of a pass is held until every result of the
+       previous pass has been sent. Accumulators and generators keep their
+       state in the idle slots.
+     - backpressure, with a stall of several hundred cycles
+   * - DR-17
+     - The condition for a full flag was undefined, and either natural choice
+       could hang, since BF16 needs no scales and FP8 users may send scales
+       last.
+     - Serious
+     - Scale beats are required in both formats (ignored in BF16). An A
+       buffer is full after 66 beats and a B buffer after 528.
+     - buffers
+   * - DR-18
+     - An A buffer had no turnaround time, so two FP8 passes took 513 cycles
+       and 256 MACs per cycle could not be sustained.
+     - Moderate
+     - The next content's first beat waits at the port's head, enters the
+       holding register in the cycle of the last read, and is written from
+       the next cycle. The sequencer sees the flag as full one cycle early,
+       so the first read follows the last write directly.
+     - workload (``fp8_macs_per_cycle``)
+   * - DR-19
+     - An APB write to a pattern in use could block the bus for ever, with a
+       queued job waiting for fill and the controller waiting for APB.
+     - Serious
+     - Such a write ends at once with ``apb_pslverr`` and leaves the pattern
+       unchanged. ``STATUS`` shows which patterns are in use.
+     - patterns
+
+Checked and held
+----------------
+
+The reviewers also recomputed the following budgets and found them met: the
+B path's worst cycle (about 400 ps of 1,141 ps), the A broadcast to the
+farthest tile (about 400 ps), the clock insertion delay to the northeast tile
+(470 to 550 ps of 600 ps), the port windows with registered outputs, the pin
+counts of the west edge and of the tile's edge, and the tile's IR drop. These
+figures are estimates made before synthesis.
