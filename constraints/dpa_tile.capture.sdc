@@ -1,0 +1,4 @@
+# dpa_tile constraints, scan capture mode
+
+set sdc_mode capture
+source [file join [file dirname [info script]] dpa_tile.sdc]
