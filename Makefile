@@ -1,0 +1,95 @@
+# ALMADA-DPA build
+
+LEVELS := dpa_tile dpa_top
+LEVEL ?= dpa_tile
+THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD := build
+SIGNOFF_SDC_DIR := /opt/signoff
+EQUIV_BUDGET_S ?= 3600
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# Content keys
+# The checkout is laid anew in every session, so file dates say nothing. A
+# stage leaves a stamp named by the key of its inputs, and is redone when the
+# key changes: a hash over the names and bytes of the files and the settings.
+# $(call content_key,FILES,SETTINGS)
+content_key = $(shell { sha256sum $(sort $(1)) 2>&1; printf '%s\n' $(2); } | sha256sum | cut -c1-16)
+
+include tools/tools.mk
+include flow/synth/settings.mk
+
+RTL_FILES = $(wildcard $(RTL_DIR)/*.v)
+dpa_tile_CLOCKS := clk
+dpa_top_CLOCKS := clk pclk
+
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim equiv signoff views
+all: synth-all
+
+# Synthesis
+# PARAMETERS (NAME=VALUE, for a trial count such as LANES=3) go to the
+# synthesis run alone and to a folder of their own.
+PARAMETERS ?=
+synth_folder = $(BUILD)/$(1)/synth$(if $(PARAMETERS),-$(subst $(space),-,$(subst =,,$(PARAMETERS))))
+synth_inputs = $(RTL_FILES) $(wildcard constraints/$(1)*.sdc) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
+	$(TOOLS_DIR)/check_log.sh flow/synth/settings.mk
+synth_settings = $(1) $(PARAMETERS) $(notdir $(SYNTH_CELL_LIBS) $($(1)_SYNTH_MACRO_LIBS)) $(SYNTH_VERSION)
+$(foreach level,$(LEVELS),$(eval $(level)_SYNTH_KEY := $(call content_key,$(call synth_inputs,$(level)),$(call synth_settings,$(level)))))
+synth_stamp = $(call synth_folder,$(1))/done-$($(1)_SYNTH_KEY)
+
+define synth_rule
+$(call synth_stamp,$(1)):
+	@echo "synthesis of $(1): inputs changed, key $($(1)_SYNTH_KEY)"
+	$(call synth_recipe,$(1),$(call synth_folder,$(1)),$(PARAMETERS),constraints/$(1).func.sdc)
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+synth: $(call synth_stamp,$(LEVEL))
+	@echo "synthesis of $(LEVEL) is current: $(call synth_folder,$(LEVEL))/$(LEVEL).v"
+	@cat $(call synth_folder,$(LEVEL))/counts.txt
+
+synth-all: $(foreach level,$(LEVELS),$(call synth_stamp,$(level)))
+
+# Lint, every level
+lint: $(addprefix lint-,$(LEVELS))
+$(addprefix lint-,$(LEVELS)): lint-%:
+	$(call lint_recipe,$*,$(BUILD)/$*/lint)
+
+# Simulation, by the testbench's own runner
+sim:
+	tb/run.sh
+
+# Equivalence of a netlist with the RTL
+# NETLIST defaults to the synthesized netlist, whose stages guide the proof.
+NETLIST ?= $(call synth_folder,$(LEVEL))/$(LEVEL).v
+EQUIV_HINTS ?= $(call synth_folder,$(LEVEL))/stages
+equiv: $(NETLIST)
+	$(call equiv_recipe,$(LEVEL),$(BUILD)/$(LEVEL)/equiv,$(NETLIST),$(wildcard $(EQUIV_HINTS)))
+
+$(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
+
+# Layout
+include $(wildcard flow/layout.mk)
+
+# Sign-off, every level in order
+signoff:
+	signoff run signoff/dpa_tile.toml
+	signoff run signoff/dpa_top.toml
+
+# Hand-off views
+views:
+	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet" >&2
+	@exit 1
