@@ -3,6 +3,7 @@
 # The rest of the build calls these names only, so a change of tools stays in
 # this folder. LAYOUT_RUN runs one script of OpenROAD commands and exits.
 SYNTH_RUN := gatesyn
+SYNTH_VERSION := $(shell gatesyn --version)
 LAYOUT_RUN := laypnr -no_init -no_splash -exit
 SIM_RUN := poppy sim
 SIM_VERILATE := poppy verilate
