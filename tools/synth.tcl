@@ -68,32 +68,41 @@ report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 
-# Count cells, without buffers and ties and in all, by top-level instance
-# Cells of the top's own logic are counted under the name "top". Macros and
-# black boxes are no cells of this level.
-set counts [dict create]
+# Count cells and their area, by top-level instance
+# Cells of the level's own module are counted under the name "top". Macros
+# and black boxes are no cells of this level.
+array set all {total 0}
+array set logic {total 0}
+array set area {total 0.0}
 foreach cell [get_cells -hierarchical *] {
     set reference [get_property $cell ref_name]
     if {[get_property $cell is_macro] || $reference in $::env(SYNTH_BLACKBOXES)} {
         continue
     }
     set group top
-    if {[regexp {^([^./]+)[./]} [get_full_name $cell] -> instance]} {
-        set group $instance
+    regexp {^([^./]+)[./]} [get_full_name $cell] -> group
+    if {![info exists all($group)]} {
+        set all($group) 0
+        set logic($group) 0
+        set area($group) 0.0
     }
-    set logic [expr {![get_property $cell is_buffer] && ![string match TIE* $reference]}]
-    dict incr counts "$group all"
-    dict incr counts "$group logic" $logic
-    dict incr counts "total all"
-    dict incr counts "total logic" $logic
+    set is_logic [expr {![get_property $cell is_buffer] && ![string match TIE* $reference]}]
+    foreach key [list $group total] {
+        incr all($key)
+        incr logic($key) $is_logic
+        set area($key) [expr {$area($key) + [get_property $cell area]}]
+    }
 }
+
+# Write the counts
 set summary [open $out/counts.txt w]
-puts $summary [format "%-24s %10s %10s" group logic all]
-foreach key [lsort [dict keys $counts "* all"]] {
-    set group [lindex $key 0]
-    puts $summary [format "%-24s %10d %10d" $group [dict get $counts "$group logic"] [dict get $counts "$group all"]]
+puts $summary [format "%-24s %10s %10s %12s" group logic all area_um2]
+foreach group [lsort [array names all]] {
+    puts $summary [format "%-24s %10d %10d %12.1f" $group $logic($group) $all($group) $area($group)]
 }
 puts $summary "worst_setup_slack_ps [worst_slack -max]"
+puts $summary "total_negative_slack_ps [total_negative_slack -max]"
 close $summary
-puts "cells without buffers and ties: [dict get $counts "total logic"], in all: [dict get $counts "total all"]"
+puts "cells without buffers and ties: $logic(total), in all: $all(total)"
+puts "cell area: [format %.1f $area(total)] um2"
 puts "worst setup slack: [worst_slack -max] ps"
