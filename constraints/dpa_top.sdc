@@ -50,6 +50,10 @@ switch -- $sdc_mode {
         set_case_analysis 0 [get_ports scan_en]
     }
     flow {
+        # test_mode is a strap that the tester sets before a test and holds throughout,
+        # and sign-off holds it in every mode. Its changes are not timed here, since they
+        # would count as crossings into pclk at the reset gating of apb_pready.
+        set_false_path -from [get_ports test_mode]
     }
     default {
         error "unknown constraint mode $sdc_mode"
