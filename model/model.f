@@ -1,0 +1,1 @@
+dpa_model_pkg.sv
