@@ -31,7 +31,15 @@ content_key = $(shell { sha256sum $(sort $(1)) 2>&1; printf '%s\n' $(2); } | sha
 include tools/tools.mk
 include flow/synth/settings.mk
 
-RTL_FILES = $(wildcard $(RTL_DIR)/*.v)
+# RTL files of a level: its own file, then every file of the RTL folder whose
+# module name a file already taken mentions
+rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
+	while [ -n "$$todo" ]; do found=""; \
+	  for name in $(basename $(notdir $(wildcard $(RTL_DIR)/*.v))); do \
+	    echo " $$files " | grep -qF " $(RTL_DIR)/$$name.v " && continue; \
+	    if grep -qw "$$name" $$todo 2>/dev/null; then files="$$files $(RTL_DIR)/$$name.v"; found="$$found $(RTL_DIR)/$$name.v"; fi; \
+	  done; todo="$$found"; \
+	done; echo $$files)
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
@@ -43,7 +51,7 @@ all: synth-all
 # synthesis run alone and to a folder of their own.
 PARAMETERS ?=
 synth_folder = $(BUILD)/$(1)/synth$(if $(PARAMETERS),-$(subst $(space),-,$(subst =,,$(PARAMETERS))))
-synth_inputs = $(RTL_FILES) $(wildcard constraints/$(1)*.sdc) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
+synth_inputs = $(call rtl_closure,$(1)) $(wildcard constraints/$(1)*.sdc) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
 	$(TOOLS_DIR)/check_log.sh flow/synth/settings.mk
 synth_settings = $(1) $(PARAMETERS) $(notdir $(SYNTH_CELL_LIBS) $($(1)_SYNTH_MACRO_LIBS)) $(SYNTH_VERSION)
 $(foreach level,$(LEVELS),$(eval $(level)_SYNTH_KEY := $(call content_key,$(call synth_inputs,$(level)),$(call synth_settings,$(level)))))
