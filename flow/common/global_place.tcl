@@ -1,0 +1,25 @@
+# Global placement with scan
+
+source flow/$::env(DESIGN)/setup.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+load_stage $design floorplan
+set_dont_use $dont_use_cells
+
+# Time with ideal clocks until the tree is built
+set ::clock_tree_built 0
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+
+# Place once to order the scan chains
+global_placement -density $place_density -skip_nesterov_place
+stitch_scan_chains $scan_in_ports $scan_out_ports $sync_patterns $lockup_master
+global_connect
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+check_endpoints
+check_supplies 0
+check_macros
+save_stage $design global_place

@@ -1,0 +1,19 @@
+# Repair and detailed placement
+
+source flow/$::env(DESIGN)/setup.tcl
+source flow/common/checks.tcl
+load_stage $design global_place
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# Buffer and size, then legalize
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement
+check_supplies 1
+save_stage $design place

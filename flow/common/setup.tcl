@@ -1,0 +1,47 @@
+# Kit views and run settings
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+set platform $::env(PLATFORM_DIR)
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+# Read technology and cell abstracts
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Read the corner's cell timing for every threshold flavour
+set cell_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} $cell_groups {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# Cells the kit reserves, and sequential cells that repair must not add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+
+# Stage databases
+proc load_stage {design stage} {
+  read_db build/$design/$stage/$design.odb
+}
+
+proc save_stage {design stage} {
+  file mkdir build/$design/$stage
+  write_db build/$design/$stage/$design.odb
+  write_def build/$design/$stage/$design.def
+  puts "saved build/$design/$stage/$design.odb and .def"
+}
+
+# Engine outline, shared by both levels
+# The band holds the 84 um B SRAMs with about 13 um of east-west routing above
+# and below them. The tile's shape is chosen so that the die comes out near this ratio.
+set die_ratio 1.6
+set band_height 110.0
+set tile_channel 10.8
+set die_margin 5.4

@@ -1,0 +1,89 @@
+# Tile floorplan
+
+source flow/dpa_tile/setup.tcl
+source flow/common/scan.tcl
+source flow/common/groups.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+
+# Size the core from the cell area with scan flops
+# The tile's height solves 4 W + 3 channel + 2 margin = ratio (2 H + band + 2 margin)
+# with W H equal to the core area, so that the engine's die comes out near its ratio.
+set cell_area [area_with_scan]
+set core_area [expr {$cell_area / $core_utilization}]
+set k [expr {$die_ratio * ($band_height + 2 * $die_margin) - 3 * $tile_channel - 2 * $die_margin}]
+set height [expr {(-$k + sqrt($k * $k + 32 * $die_ratio * $core_area)) / (4 * $die_ratio)}]
+set rows [expr {2 * int(ceil($height / (2 * $row_height)))}]
+set height [expr {$rows * $row_height}]
+set width [expr {$tile_width_step * ceil($core_area / $height / $tile_width_step)}]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
+  $cell_area $width $height $rows [expr {100 * $cell_area / ($width * $height)}]]
+
+# Keep the rails' edges inside the die
+set core_x [expr {$tile_width_step / 2}]
+set core_y $row_height
+set die_width [expr {$width + 2 * $core_x}]
+set die_height [expr {$height + 2 * $core_y}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$core_x $core_y [expr {$core_x + $width}] [expr {$core_y + $height}]" -site $site
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Swap in scan flops
+swap_scan_flops $scan_enable_port
+
+# Share the cells out among the lanes
+set block [ord::get_db_block]
+set lane_patterns {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend lane_patterns [format $lane_pattern $lane]
+}
+set owner [group_cells $lane_patterns]
+
+# Keep each lane in a column that starts at the pin edge
+# Each column gives its lane a share of its width in proportion to the lane's
+# area, and leaves the rest to the shared logic beside it.
+set column_width [expr {$width / $lane_count}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set lane_area [group_area $owner $lane]
+  set share [expr {$lane_area / ($cell_area / $lane_count)}]
+  set left [expr {$core_x + $lane * $column_width}]
+  set right [expr {$left + $share * $column_width}]
+  if {$lane % 2} {
+    set right [expr {$core_x + ($lane + 1) * $column_width}]
+    set left [expr {$right - $share * $column_width}]
+  }
+  set region [odb::dbRegion_create $block lane$lane]
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_y] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$core_y + $height}]]
+  set members 0
+  dict for {inst owner_lane} $owner {
+    if {$owner_lane == $lane} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "floorplan: lane %d holds %d cells, %.1f um2, in x %.2f to %.2f um" \
+    $lane $members $lane_area $left $right]
+}
+
+# Place taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# Build the power grid
+source flow/dpa_tile/pdn.tcl
+
+# Place the pins on the band-facing edge
+place_pin -pin_name $clock_port -layer $pin_layer -location "[expr {$die_width / 2}] 0" -force_to_die_boundary
+for {set chain 0} {$chain < [llength $scan_in_ports]} {incr chain} {
+  set x [expr {$core_x + ($chain + 0.5) * $column_width}]
+  place_pin -pin_name [lindex $scan_in_ports $chain] -layer $pin_layer -location "[expr {$x - 1}] 0" \
+    -force_to_die_boundary
+  place_pin -pin_name [lindex $scan_out_ports $chain] -layer $pin_layer -location "[expr {$x + 1}] 0" \
+    -force_to_die_boundary
+}
+place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude top:* \
+  -min_distance 2 -min_distance_in_tracks
+
+save_stage $design floorplan
