@@ -27,14 +27,13 @@ module dpa_lane (
     // Slot control, one entry per stage ahead of the loop
     localparam STAGES = 6;
 
-    reg  [STAGES-1:0] stage_valid;
-    reg  [STAGES-1:0] stage_first;
-    reg  [STAGES-1:0] stage_last;
-    reg  [STAGES-1:0] stage_row_high;
-    reg  [STAGES-1:0] stage_row_low;
-    reg  [STAGES-1:0] stage_acc_bf16;
-    reg  [STAGES-1:0] stage_stochastic;
-    reg               stage_bf16;
+    reg  [STAGES-1:0]   stage_valid;
+    reg  [STAGES-1:0]   stage_first;
+    reg  [STAGES-1:0]   stage_last;
+    reg  [2*STAGES-1:0] stage_row;
+    reg  [STAGES-1:0]   stage_acc_bf16;
+    reg  [STAGES-1:0]   stage_stochastic;
+    reg                 stage_bf16;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -47,22 +46,15 @@ module dpa_lane (
     always @(posedge clk) begin
         stage_first <= {stage_first[STAGES-2:0], slot_first};
         stage_last <= {stage_last[STAGES-2:0], slot_last};
-        stage_row_high <= {stage_row_high[STAGES-2:0], slot_row[1]};
-        stage_row_low <= {stage_row_low[STAGES-2:0], slot_row[0]};
+        stage_row <= {stage_row[2*STAGES-3:0], slot_row};
         stage_acc_bf16 <= {stage_acc_bf16[STAGES-2:0], mode_acc_bf16};
         stage_stochastic <= {stage_stochastic[STAGES-2:0], mode_stochastic};
         stage_bf16 <= mode_bf16;
     end
 
-    // Seed of this column's generator
-    // The column index is static, so its hash is registered once per cycle
-    // and only the XOR with the pass seed stays in the seed path.
-    reg  [31:0] column_hash;
+    // Hash the column index for the generator seed
     wire [5:0]  column_count = {1'b0, column} + 6'd1;
-
-    always @(posedge clk) begin
-        column_hash <= {26'd0, column_count} * 32'h9E3779B9;
-    end
+    wire [31:0] column_hash = {26'd0, column_count} * 32'h9E3779B9;
 
     // Decode and multiply
     wire [63:0] partial;
@@ -155,7 +147,7 @@ module dpa_lane (
         .valid             (stage_valid[STAGES-1]),
         .first             (stage_first[STAGES-1]),
         .last              (stage_last[STAGES-1]),
-        .row               ({stage_row_high[STAGES-1], stage_row_low[STAGES-1]}),
+        .row               (stage_row[2*STAGES-1 -: 2]),
         .acc_bf16          (stage_acc_bf16[STAGES-1]),
         .stochastic        (stage_stochastic[STAGES-1]),
         .value_sign        (value_sign),

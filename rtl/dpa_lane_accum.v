@@ -21,19 +21,72 @@ module dpa_lane_accum (
     output wire [31:0] result_data
 );
 
-    // Exponents in the loop are biased by 512. A zero operand takes 0, so it
-    // never becomes the larger one.
+    // Exponents in the loop are those of the leading one, biased by 512. A
+    // zero operand takes 0, so it never becomes the larger one.
     localparam [9:0] FP32_OFFSET = 10'd385;
     localparam [9:0] OVERFLOW_EXPONENT = 10'd640;
     localparam [9:0] UNDERFLOW_EXPONENT = 10'd386;
 
-    // Ring stage 4: rounded accumulators
+    // Round stage registers, which close the ring
     reg  [31:0] round_value;
     reg         round_valid;
     reg         round_last;
     reg  [1:0]  round_row;
 
-    // Ring stage 1: compare and align
+    // Decode the accumulator
+    wire [31:0] acc = (valid && first) ? 32'd0 : round_value;
+    wire        acc_sign = acc[31];
+    wire [7:0]  acc_field = acc[30:23];
+    wire        acc_zero = (acc_field == 8'd0);
+    wire        acc_top = (acc_field == 8'hFF);
+    wire        acc_nan = acc_top && (acc[22:0] != 23'd0);
+    wire        acc_inf = acc_top && (acc[22:0] == 23'd0);
+    wire [9:0]  acc_exponent = acc_zero ? 10'd0 : {2'd0, acc_field} + FP32_OFFSET;
+    wire [30:0] acc_significand = acc_zero ? 31'd0 : {1'b1, acc[22:0], 7'd0};
+
+    // Take the group value
+    // An idle slot adds zero and rounds to FP32 nearest, which gives back
+    // every accumulator value unchanged, in either accumulator format.
+    wire        group_zero = !valid || value_zero;
+    wire        group_nan = valid && value_nan;
+    wire        group_inf = valid && value_inf;
+    wire [9:0]  group_exponent = group_zero ? 10'd0 : value_exponent;
+    wire [30:0] group_significand = group_zero ? 31'd0 : value_significand;
+
+    // Order the operands by magnitude
+    wire        acc_exponent_above = (acc_exponent > group_exponent);
+    wire        exponent_equal = (acc_exponent == group_exponent);
+    wire        acc_significand_not_below = (acc_significand >= group_significand);
+    wire        acc_big = acc_exponent_above || (exponent_equal && acc_significand_not_below);
+    wire [30:0] big_significand = acc_big ? acc_significand : group_significand;
+    wire [30:0] small_significand = acc_big ? group_significand : acc_significand;
+    wire        big_sign = acc_big ? acc_sign : value_sign;
+    wire        small_sign = acc_big ? value_sign : acc_sign;
+
+    // Measure the exponent distance, saturated at 63
+    wire [9:0]  acc_lead = acc_exponent - group_exponent;
+    wire [9:0]  group_lead = group_exponent - acc_exponent;
+    wire [9:0]  distance = acc_exponent_above ? acc_lead : group_lead;
+    wire [5:0]  shift = (distance[9:6] != 4'd0) ? 6'd63 : distance[5:0];
+
+    // Align the smaller operand
+    // The window holds 41 bits below the carry. Bits of the smaller operand
+    // that fall below it are ORed into an extra sticky bit under the window,
+    // so a subtraction borrows from them and the window keeps the floor of
+    // the exact sum, which stochastic rounding needs.
+    wire [40:0] small_shifted = {small_significand, 10'd0} >> shift;
+    reg  [30:0] sticky_mask;
+    integer     mask_bit;
+
+    always @(*) begin
+        for (mask_bit = 0; mask_bit < 31; mask_bit = mask_bit + 1) begin
+            sticky_mask[mask_bit] = ({26'd0, shift} >= mask_bit + 11);
+        end
+    end
+
+    wire        small_sticky = ((small_significand & sticky_mask) != 31'd0);
+
+    // Align stage registers
     reg  [30:0] align_big;
     reg  [41:0] align_small;
     reg  [9:0]  align_exponent;
@@ -48,82 +101,6 @@ module dpa_lane_accum (
     reg         align_acc_bf16;
     reg         align_stochastic;
     reg         align_seed;
-
-    // Ring stage 2: add
-    reg  [42:0] add_magnitude;
-    reg  [9:0]  add_exponent;
-    reg         add_sign;
-    reg         add_nan;
-    reg         add_inf;
-    reg         add_inf_sign;
-    reg         add_valid;
-    reg         add_last;
-    reg  [1:0]  add_row;
-    reg         add_acc_bf16;
-    reg         add_stochastic;
-    reg         add_seed;
-
-    // Ring stage 3: normalize
-    reg  [38:0] norm_significand;
-    reg         norm_sticky;
-    reg  [9:0]  norm_exponent;
-    reg         norm_sign;
-    reg         norm_zero;
-    reg         norm_nan;
-    reg         norm_inf;
-    reg         norm_inf_sign;
-    reg         norm_valid;
-    reg         norm_last;
-    reg  [1:0]  norm_row;
-    reg         norm_acc_bf16;
-    reg         norm_stochastic;
-
-    // Accumulator operand
-    wire [31:0] acc = (valid && first) ? 32'd0 : round_value;
-    wire        acc_sign = acc[31];
-    wire [7:0]  acc_field = acc[30:23];
-    wire        acc_zero = (acc_field == 8'd0);
-    wire        acc_top = (acc_field == 8'hFF);
-    wire        acc_nan = acc_top && (acc[22:0] != 23'd0);
-    wire        acc_inf = acc_top && (acc[22:0] == 23'd0);
-    wire [9:0]  acc_exponent = acc_zero ? 10'd0 : {2'd0, acc_field} + FP32_OFFSET;
-    wire [30:0] acc_significand = acc_zero ? 31'd0 : {1'b1, acc[22:0], 7'd0};
-
-    // Group operand, zero in an idle slot
-    wire        group_zero = !valid || value_zero;
-    wire        group_nan = valid && value_nan;
-    wire        group_inf = valid && value_inf;
-    wire [9:0]  group_exponent = group_zero ? 10'd0 : value_exponent;
-    wire [30:0] group_significand = group_zero ? 31'd0 : value_significand;
-
-    // Order the operands by magnitude
-    wire        acc_exponent_above = (acc_exponent > group_exponent);
-    wire        exponent_equal = (acc_exponent == group_exponent);
-    wire        acc_significand_not_below = (acc_significand >= group_significand);
-    wire        acc_big = acc_exponent_above || (exponent_equal && acc_significand_not_below);
-    wire [9:0]  acc_lead = acc_exponent - group_exponent;
-    wire [9:0]  group_lead = group_exponent - acc_exponent;
-    wire [9:0]  distance = acc_exponent_above ? acc_lead : group_lead;
-    wire [5:0]  shift = (distance[9:6] != 4'd0) ? 6'd63 : distance[5:0];
-    wire [30:0] big_significand = acc_big ? acc_significand : group_significand;
-    wire [30:0] small_significand = acc_big ? group_significand : acc_significand;
-    wire        big_sign = acc_big ? acc_sign : value_sign;
-    wire        small_sign = acc_big ? value_sign : acc_sign;
-
-    // Align the smaller operand
-    // Its bits below window bit 1 fold into the sticky bit 0, so a subtraction
-    // borrows from them and the window holds the floor of the exact sum.
-    wire [40:0] small_shifted = {small_significand, 10'd0} >> shift;
-    reg  [30:0] sticky_mask;
-    integer mask_bit;
-
-    always @(*) begin
-        for (mask_bit = 0; mask_bit < 31; mask_bit = mask_bit + 1) begin
-            sticky_mask[mask_bit] = ({26'd0, shift} >= mask_bit + 11);
-        end
-    end
-
-    wire        small_sticky = ((small_significand & sticky_mask) != 31'd0);
 
     always @(posedge clk) begin
         align_big <= big_significand;
@@ -141,9 +118,24 @@ module dpa_lane_accum (
         align_seed <= valid && first && (row == 2'd0);
     end
 
-    // Add or subtract; the larger operand comes first, so no result is negative
+    // Add or subtract the magnitudes
+    // The larger operand comes first, so the result is never negative.
     wire [42:0] big_window = {1'b0, align_big, 11'd0};
     wire [42:0] small_window = {1'b0, align_small};
+
+    // Add stage registers
+    reg  [42:0] add_magnitude;
+    reg  [9:0]  add_exponent;
+    reg         add_sign;
+    reg         add_nan;
+    reg         add_inf;
+    reg         add_inf_sign;
+    reg         add_valid;
+    reg         add_last;
+    reg  [1:0]  add_row;
+    reg         add_acc_bf16;
+    reg         add_stochastic;
+    reg         add_seed;
 
     always @(posedge clk) begin
         if (align_subtract) begin
@@ -165,7 +157,7 @@ module dpa_lane_accum (
 
     // Count leading zeros
     reg  [5:0]  leading_zeros;
-    integer bit_index;
+    integer     bit_index;
 
     always @(*) begin
         leading_zeros = 6'd0;
@@ -178,6 +170,21 @@ module dpa_lane_accum (
 
     // Normalize, shifting the leading one out of the top
     wire [41:0] normalized = add_magnitude[41:0] << leading_zeros;
+
+    // Normalize stage registers
+    reg  [38:0] norm_significand;
+    reg         norm_sticky;
+    reg  [9:0]  norm_exponent;
+    reg         norm_sign;
+    reg         norm_zero;
+    reg         norm_nan;
+    reg         norm_inf;
+    reg         norm_inf_sign;
+    reg         norm_valid;
+    reg         norm_last;
+    reg  [1:0]  norm_row;
+    reg         norm_acc_bf16;
+    reg         norm_stochastic;
 
     always @(posedge clk) begin
         norm_significand <= normalized[41:3];
@@ -220,7 +227,8 @@ module dpa_lane_accum (
     wire [23:0] increment = norm_acc_bf16 ? {7'd0, round_up, 16'd0} : {23'd0, round_up};
     wire [23:0] rounded = {1'b0, kept} + increment;
 
-    // Range checks after rounding; a carry out of the fraction adds one
+    // Check the range after rounding
+    // A carry out of the fraction moves the result up one binade.
     wire [9:0]  final_exponent = norm_exponent + {9'd0, rounded[23]};
     wire        overflow = (final_exponent >= OVERFLOW_EXPONENT);
     wire        underflow = (final_exponent < UNDERFLOW_EXPONENT);
@@ -243,7 +251,7 @@ module dpa_lane_accum (
         round_row <= norm_row;
     end
 
-    // Slot valid flags
+    // Track slots through the ring
     always @(posedge clk) begin
         if (reset) begin
             align_valid <= 1'b0;
