@@ -20,7 +20,7 @@ module dpa_lane_align (
     output reg          term_inf_sign
 );
 
-    // Combined products, registered
+    // Combine stage registers
     reg  [31:0] magnitude_wide;
     reg  [47:0] magnitude_narrow;
     reg  [17:0] product_exponent_wide;
@@ -117,8 +117,10 @@ module dpa_lane_align (
         end
     endgenerate
 
-    // Group exponent, biased by 512, for the sum's bit 30
-    // FP8: w_max - 20 + scales - 254 + 30, BF16: w_max - 12 + 30.
+    // Form the group exponent
+    // It is the exponent of bit 30 of the group sum, biased by 512. The
+    // constants fold in the product exponent offsets (34 in FP8, 266 in BF16),
+    // the window (20 and 12) and, in FP8, the biases of the two scales.
     always @(posedge clk) begin
         term <= term_next;
         term_sign <= product_sign;

@@ -21,7 +21,7 @@ module dpa_lane_decode (
     // Exponent as w + 17
     assign exponent = e5m2 ? (e5m2_normal ? e5m2_field - 5'd1 : 5'd0) : (e4m3_normal ? {1'b0, e4m3_field} + 5'd7 : 5'd8);
 
-    // Specials
+    // Flag NaN and infinity
     assign nan = e5m2 ? (e5m2_top && (code[1:0] != 2'd0)) : (code[6:0] == 7'h7F);
     assign inf = e5m2 && e5m2_top && (code[1:0] == 2'd0);
 

@@ -16,14 +16,14 @@ module dpa_lane_sum (
     output reg          value_inf
 );
 
-    // Adder tree stage
+    // Adder tree stage registers
     reg  [31:0] group_sum;
     reg  [9:0]  sum_exponent;
     reg         sum_nan;
     reg         sum_inf;
     reg         sum_inf_sign;
 
-    // Magnitude stage
+    // Magnitude stage registers
     reg  [30:0] magnitude;
     reg  [9:0]  magnitude_exponent;
     reg         magnitude_sign;

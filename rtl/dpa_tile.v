@@ -295,7 +295,7 @@ module dpa_tile #(
         sum_data <= result_flat[32*{sum_lane_q, sum_row_q} +: 32];
     end
 
-    // Pass complete once row 3 has been written
+    // Flag the pass complete once row 3 is written
     always @(posedge clk) begin
         if (in_reset) begin
             sum_done <= 1'b0;
