@@ -1,14 +1,13 @@
 #!/usr/bin/env tclsh
 # Drop an output port from a netlist
 
-# Usage: drop_output.tcl MODULE PORT NETLIST > COPY
 # The port becomes a plain wire of the module, so that its drivers stay and
 # the equivalence check compares the remaining outputs only.
-lassign $argv module port netlist
 if {[llength $argv] != 3} {
-    puts stderr "usage: drop_output.tcl MODULE PORT NETLIST"
+    puts stderr "usage: drop_output.tcl MODULE PORT NETLIST > COPY"
     exit 2
 }
+lassign $argv module port netlist
 
 set channel [open $netlist]
 set text [read $channel]

@@ -12,8 +12,8 @@ TOOLS_DIR := tools
 
 # Synthesis
 # $(call synth_recipe,LEVEL,FOLDER,PARAMETERS,SDC)
-# The run record makes an SDC command that fails end the run with a nonzero
-# exit, where the tool would else only warn.
+# The run record turns a failed script or SDC command into a nonzero exit. A
+# constraint that matches nothing is only a warning, which the log check fails.
 define synth_recipe
 	rm -rf $(2) && mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_PARAMS='$(3)' SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
