@@ -148,6 +148,46 @@ Both synthesized netlists were proved equal to their RTL by ``make equiv``
 of the RTL match either value, because the top's RTL holds an x constant and
 an index that can pass the end of the network's 44 pattern words.
 
+Constraints against the limits
+------------------------------
+
+The early sign-off run was made on these netlists in a scratch copy of the
+checkout, with draft design descriptions, the tile's abstract from the first
+placement, and the configuration entries below added. Its exceptions and
+constrained checks pass at both levels, in all three modes. Its sdc check
+passes at the tile. At the top it fails only where the configuration lacks
+an entry, and on the tile's abstract. That abstract had no typical view, so
+its slow view stood in and the tile was held to the 10% derate of a cell
+with a typical view only. The tile's abstracts need a typical view.
+
+The sign-off configurations need these port entries, since the locked
+limits give none for the tile, for the top's scan and test ports, or for any
+port in shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Modes
+     - Input and output (ns)
+     - Driver, load
+   * - dpa_tile
+     - every port
+     - all
+     - 0 to 0.700
+     - BUFx4_ASAP7_75t_L, 5 fF
+   * - dpa_top
+     - ``scan_*``, ``test_mode``
+     - all
+     - 0 to 0.250
+     - as the limits
+   * - dpa_top
+     - every other port
+     - shift
+     - 0 to 0.250
+     - as the limits
+
 Findings for the RTL
 --------------------
 
@@ -166,5 +206,5 @@ Not run
 * Hold was not timed, since synthesis times setup only.
 * The top's paths into and out of the tiles were not timed, since the tile
   was a black box without a timing view.
-* The early sign-off run on these netlists, since the levels' design
+* The early sign-off run in the checkout itself, since the levels' design
   descriptions did not exist yet.
