@@ -11,6 +11,7 @@ foreach lef [split [string trim $::env(MACRO_LEFS)]] {
 
 read_def $::env(LAYOUT_DEF)
 puts "picture: drawing $::env(LAYOUT_DEF) into $::env(PICTURE)"
-# Show cells and macros over the rails and straps
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# Show the placement density over the macros, without the rails and straps
+# At the top's scale a cell is below one pixel, so the density map stands in for it.
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE)

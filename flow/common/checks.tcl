@@ -12,23 +12,35 @@ proc read_constraints {sdc} {
 }
 
 # Stop on endpoints that no constraint times
+# check_setup leaves out path delays, so an endpoint that it lists but that a
+# set_max_delay bounds, such as a reset synchronizer's first stage, counts as timed.
 proc check_endpoints {} {
   with_output_to_variable messages { check_setup -unconstrained_endpoints -verbose }
-  set count 0
+  set untimed {}
+  set listed 0
   foreach line [split [string trim $messages] \n] {
-    if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> found]} {
-      set count $found
-    } elseif {[string match "  *" $line] || $line eq ""} {
+    if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> listed]} {
       continue
-    } else {
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        set object [get_ports $name]
+      }
+      set slack [get_property $object slack_max]
+      if {![string is double -strict $slack] || abs($slack) >= 1e29} {
+        lappend untimed $name
+      }
+    } elseif {$line ne ""} {
       error "endpoints: unread line from check_setup: $line"
     }
   }
-  if {$count > 0} {
-    puts -nonewline $messages
-    error "endpoints: $count unconstrained"
+  foreach name $untimed {
+    puts "endpoint: $name is not timed"
   }
-  puts "check: every endpoint is constrained"
+  if {[llength $untimed] > 0} {
+    error "endpoints: [llength $untimed] unconstrained"
+  }
+  puts "check: every endpoint is constrained ([expr {$listed - [llength $untimed]}] by path delays alone)"
 }
 
 # Stop on a cell whose supply pin is on no net, or a supply net that is broken

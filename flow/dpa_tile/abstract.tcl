@@ -19,21 +19,23 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
   puts "abstract: wrote $abstract_dir/$design.lef"
 } else {
   # Time the ports without the drivers that name one library
-  # The driving cell's delay would be counted into every arc of the model.
-  set sdc_text [read [open $::env(SDC)]]
-  set kept {}
-  foreach line [split [string map {"\\\n" " "} $sdc_text] \n] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-      lappend kept $line
-    }
+  # The driving cell's delay would be counted into every arc of the model. The
+  # level's constraint files are copied without those lines, side by side, so
+  # that a file which sources another still finds it.
+  set model_dir $abstract_dir/constraints_$corner
+  file mkdir $model_dir
+  foreach sdc [glob [file dirname $::env(SDC)]/$design*.sdc] {
+    set channel [open $sdc]
+    set text [string map {"\\\n" " "} [read $channel]]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
+    set channel [open $model_dir/[file tail $sdc] w]
+    puts $channel [join $kept \n]
+    close $channel
   }
-  set model_sdc $abstract_dir/$design.model.sdc
-  set channel [open $model_sdc w]
-  puts $channel [join $kept \n]
-  close $channel
 
   set ::clock_tree_built 0
-  read_sdc $model_sdc
+  read_sdc $model_dir/[file tail $::env(SDC)]
   source $platform/setRC.tcl
   estimate_parasitics -placement
   write_timing_model -library_name ${design}_$corner $abstract_dir/${design}_$corner.lib
