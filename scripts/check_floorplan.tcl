@@ -4,7 +4,12 @@
 set design $::env(DESIGN)
 set stage $::env(CHECK_STAGE)
 source flow/$design/setup.tcl
-read_def build/$design/$stage/$design.def
+set def build/$design/$stage/$design.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def $::env(CHECK_DEF)
+}
+puts "check_floorplan: $design at $stage from $def"
+read_def $def
 set block [ord::get_db_block]
 set failures 0
 

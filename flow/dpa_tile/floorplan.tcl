@@ -83,7 +83,13 @@ for {set chain 0} {$chain < [llength $scan_in_ports]} {incr chain} {
   place_pin -pin_name [lindex $scan_out_ports $chain] -layer $pin_layer -location "[expr {$x + 1}] 0" \
     -force_to_die_boundary
 }
+
+# Spread the other pins over the whole edge
+# The top's wires come in from the band, and pins bunched under the shared
+# logic gave the top its worst congestion at placement.
+set pin_pitch [[[ord::get_db_tech] findLayer $pin_layer] getPitch]
+set pin_tracks [expr {int([ord::microns_to_dbu [expr {$die_width - 2}]] / $pin_pitch / [llength [$block getBTerms]])}]
 place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude top:* \
-  -min_distance 2 -min_distance_in_tracks
+  -min_distance $pin_tracks -min_distance_in_tracks
 
 save_stage $design floorplan

@@ -25,10 +25,10 @@ set a_sram_pattern {u_amem(\d+)}
 set seed_sram_master fakeram7_128x64
 set seed_sram_pattern {(u_seedmem)}
 set sram_halo 2.0
-set sram_channel 4.32
+set sram_channel 6.48
 set west_logic_width 30.24
 set network_pattern {u_bnet[./]*}
-set network_density 0.6
+set network_density 0.45
 set clock_port clk
 set west_ports {rst_n pclk presetn fill_* cmd_* apb_p* scan_en test_mode scan_in*}
 set east_ports {res_* scan_out*}
