@@ -2,3 +2,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 synth-1-tile,synthesis,-0.587,-185.852,-,-,-,4296.9
 synth-1-tile-lanes3,synthesis,-0.001,-0.001,-,-,-,3146.0
 synth-1-top,synthesis,-0.131,-10.866,-,-,-,3684.2
+place-1-tile,placement,0.051,0.000,-0.008,0,-,4872.7
+place-1-top,placement,-0.440,-14.731,0.004,12348,-,6871.2
+place-2-top,placement,-0.224,-6.182,0.003,4345,-,6658.6
+place-3-tile,placement,0.042,0.000,-0.008,0,-,4878.9
+place-3-top,placement,-0.247,-8.351,0.005,3278,-,6638.0
