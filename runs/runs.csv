@@ -7,3 +7,7 @@ place-1-top,placement,-0.440,-14.731,0.004,12348,-,6871.2
 place-2-top,placement,-0.224,-6.182,0.003,4345,-,6658.6
 place-3-tile,placement,0.042,0.000,-0.008,0,-,4878.9
 place-3-top,placement,-0.247,-8.351,0.005,3278,-,6638.0
+place-4-tile,placement,0.042,0.000,-0.011,0,-,4858.4
+place-4-top,placement,-0.473,-15.866,0.007,4441,-,6667.6
+place-5-tile,placement,0.041,0.000,-0.011,0,-,4878.3
+place-5-top,placement,-0.448,-12.758,0.009,4849,-,6690.1

@@ -11,14 +11,15 @@ set ::clock_tree_built 0
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 
-# Place once to order the scan chains
-global_placement -density $place_density -skip_nesterov_place
+# Place once for wire length to order the scan chains
+global_placement -density $place_density
 stitch_scan_chains $scan_in_ports $scan_out_ports $sync_patterns $lockup_master
 global_connect
 
-# Place for timing
-global_placement -timing_driven -density $place_density
+# Place again for timing, from where the cells stand
+global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Stop on faults that later stages would carry
 check_endpoints
 check_supplies 0
 check_macros

@@ -5,6 +5,7 @@ source flow/common/checks.tcl
 load_stage $design global_place
 set_dont_use $dont_use_cells
 
+# Time with ideal clocks until the tree is built
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
