@@ -12,3 +12,4 @@ place-4-top,placement,-0.473,-15.866,0.007,4441,-,6667.6
 place-5-tile,placement,0.041,0.000,-0.011,0,-,4878.3
 place-5-top,placement,-0.448,-12.758,0.009,4849,-,6690.1
 place-6-top,placement,-0.178,-5.398,0.004,6158,-,6921.5
+place-7-top,placement,-0.091,-0.104,0.003,790,-,6623.2
