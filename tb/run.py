@@ -14,6 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tb"
+KIT_CELLS = "tb/kit_cells.v"
 RUN_SECONDS = 300
 FAIL_WORDS = ("BENCH FAIL", "%Error", "$error", "Assertion failed", "%Fatal")
 
@@ -25,7 +26,8 @@ def load_design(path, signoff):
     if signoff != "none":
         config = tomllib.loads((ROOT / signoff).read_text())
         models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
-    files = models + design["files"] + bench["files"]
+    # The sign-off bench supplies kit cells itself; these runs take the bench's own models
+    files = [KIT_CELLS] + models + design["files"] + bench["files"]
     includes = design.get("inc") or []
     includes += bench.get("inc") or []
     missing = [name for name in files if not (ROOT / name).exists()]
