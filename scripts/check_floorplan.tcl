@@ -136,7 +136,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set edges [pin_edges $bterm]
   if {$design eq "dpa_tile"} {
-    set wanted south
+    set wanted north
   } elseif {$name eq $clock_port} {
     continue
   } elseif {[port_matches $name $east_ports]} {
@@ -158,7 +158,7 @@ set clock_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set clock_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set clock_y [microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
 if {$design eq "dpa_tile"} {
-  result [expr {$clock_y < 1 && abs($clock_x - $die_width / 2) <= 1}] \
+  result [expr {$clock_y > $die_height - 1 && abs($clock_x - $die_width / 2) <= 1}] \
     [format "clock pin at (%.2f, %.2f), the middle of the band-facing edge" $clock_x $clock_y]
 } else {
   result [expr {$clock_x < 2 && $clock_y < 5}] \

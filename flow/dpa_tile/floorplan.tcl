@@ -75,12 +75,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/dpa_tile/pdn.tcl
 
 # Place the pins on the band-facing edge
-place_pin -pin_name $clock_port -layer $pin_layer -location "[expr {$die_width / 2}] 0" -force_to_die_boundary
+# The band lies north of the south row, which is placed N, and the north row
+# is placed FS, so the tile's own north edge faces the band in both rows.
+place_pin -pin_name $clock_port -layer $pin_layer -location "[expr {$die_width / 2}] $die_height" \
+  -force_to_die_boundary
 for {set chain 0} {$chain < [llength $scan_in_ports]} {incr chain} {
   set x [expr {$core_x + ($chain + 0.5) * $column_width}]
-  place_pin -pin_name [lindex $scan_in_ports $chain] -layer $pin_layer -location "[expr {$x - 1}] 0" \
+  place_pin -pin_name [lindex $scan_in_ports $chain] -layer $pin_layer -location "[expr {$x - 1}] $die_height" \
     -force_to_die_boundary
-  place_pin -pin_name [lindex $scan_out_ports $chain] -layer $pin_layer -location "[expr {$x + 1}] 0" \
+  place_pin -pin_name [lindex $scan_out_ports $chain] -layer $pin_layer -location "[expr {$x + 1}] $die_height" \
     -force_to_die_boundary
 }
 
@@ -89,7 +92,7 @@ for {set chain 0} {$chain < [llength $scan_in_ports]} {incr chain} {
 # logic gave the top its worst congestion at placement.
 set pin_pitch [[[ord::get_db_tech] findLayer $pin_layer] getPitch]
 set pin_tracks [expr {int([ord::microns_to_dbu [expr {$die_width - 2}]] / $pin_pitch / [llength [$block getBTerms]])}]
-place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude top:* \
+place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude bottom:* \
   -min_distance $pin_tracks -min_distance_in_tracks
 
 save_stage $design floorplan
