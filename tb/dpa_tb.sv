@@ -100,8 +100,9 @@ module dpa_tb;
   // Give pclk a seed-dependent odd phase and a few ps of edge jitter, keeping 5.0 ns on average
   initial begin
     random_source jitter;
-    int clock_seed = 1;
+    int clock_seed;
     real offset, previous, next;
+    clock_seed = 1;
     void'($value$plusargs("seed=%d", clock_seed));
     jitter = new(clock_seed * 7919 + 17);
     offset = 0.001 * (1 + 2 * jitter.below(2400));
@@ -118,6 +119,10 @@ module dpa_tb;
   longint pcycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge pclk) pcycle <= pcycle + 1;
+
+  // Scoreboard
+  scoreboard board = new();
+  always @(cycle) board.cycle = cycle;
 
   // Error reporting
   function automatic void note(string message);
@@ -267,10 +272,6 @@ module dpa_tb;
     end
     res_ready <= !res_hold_low && (res_hold_high || !port_rng.percent(res_stall_pct));
   end
-
-  // Scoreboard
-  scoreboard board = new();
-  always @(cycle) board.cycle = cycle;
 
   // APB master, driving just after the pclk edge. One engine runs the accesses
   // in request order, so every caller shares its code and the bus is never shared.
@@ -445,6 +446,8 @@ module dpa_tb;
   task automatic read_counter(input int stream, output logic [63:0] value);
     logic [31:0] word;
     apb_write(SEED_SELECT, 32'(stream), EXPECT_OKAY);
+    apb_read(SEED_SELECT, word);
+    if (word !== 32'(stream)) fail($sformatf("SEED_SELECT reads %h after a write of %0d", word, stream));
     apb_read(SEED_LOW, word);
     value[31:0] = word;
     apb_read(SEED_HIGH, word);
@@ -472,10 +475,12 @@ module dpa_tb;
     end
   endtask
 
-  task automatic check_status(input logic [31:0] want, input string where);
+  // Compare STATUS with want in the bits of mask
+  task automatic check_status(input logic [31:0] want, input string where, input logic [31:0] mask = '1);
     logic [31:0] value;
     apb_read(STATUS, value);
-    if (value !== want) fail($sformatf("STATUS %s reads %h, expected %h", where, value, want));
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("STATUS %s reads %h, expected %h in the bits of %h", where, value, want & mask, mask));
   endtask
 
   // Test helpers
@@ -723,6 +728,12 @@ module dpa_tb;
     send(commands::make(0, 0, 0, 0, .bf16(1), .acc_bf16(1), .stochastic(1), .stream(streams[1])));
     send(commands::make(1, 0, 0, 1, .bf16(1), .acc_bf16(1), .stream(streams[0])));
     send(commands::make(1, 1, 1, 1, .bf16(1), .stochastic(1), .stream(streams[1])));
+
+    // The first pass runs for 512 cycles with two commands behind it
+    wait_commands_sent();
+    if (cycle - board.passes[board.last_pass() - 2].taken_cycle < 40) wait_cycles(40);
+    if (cycle - board.passes[board.last_pass() - 2].taken_cycle < 300)
+      check_status({19'd0, 1'b0, 1'b1, 3'd2, 4'b0001, 4'd0}, "while a BF16 pass runs", 32'hfffffff0);
     check_quiet_status("after the BF16 passes");
   endtask
 
@@ -1153,6 +1164,7 @@ module dpa_tb;
     wait_commands_sent();
     wait_cycles(700);
     if (res_valid !== 1'b1) fail("no result beat was offered during the 700-cycle stall");
+    check_status(32'h1000, "with results held by res_ready", 32'h1000);
     note("released res_ready after 700 cycles");
     res_hold_low = 0;
     cmd_gap_pct = 50;
@@ -1175,42 +1187,43 @@ module dpa_tb;
   // rst_n alone with fills, commands, results and an APB write in flight
   task automatic test_reset_clk();
     int streams [$];
-    a_content a_next [4];
-    b_content b_again = new();
+    a_content a_traffic = new(), a_extra = new(), a_fresh [2];
+    b_content b_traffic = new(), b_fresh = new();
     fill_beat_t beats [$], rest [$];
     int perm [64];
     logic [31:0] pattern_bits [11], pattern_value;
     logic [63:0] counter_before, counter_after, counter_low;
     fill_beat_t held_fill;
-    logic [63:0] held_command;
-    int seen_passes, held_content, other_a;
+    command_t held;
+    int seen_passes, held_buffer;
     longint assert_cycle;
     bit apb_done = 0;
     routing::identity(perm);
     pick_streams(3, streams);
-    fill_gap_pct = 0;
+    fill_gap_pct = 30;
     cmd_gap_pct = 0;
     res_stall_pct = 50;
     standard_bring_up(0, streams, commands::make(0, 0, 0, 0, .stream(streams[0])));
     foreach (pattern_bits[s]) pattern_bits[s] = data_rng.next();
     write_pattern(1, pattern_bits);
 
-    // Traffic: passes alternate A buffers, each refilled behind its release
-    foreach (a_next[i]) begin
-      a_next[i] = new();
-      a_next[i].fill_random(data_rng, 0, 0, e4m3_mix());
-      a_next[i].scales_random(data_rng, 118, 134);
-      a_next[i].add_beats(i % 2 == 0 ? 1 : 0, beats);
-    end
+    // Traffic: two passes with results stalled, A1 and B1 filling behind them; the reset
+    // comes while the second pass's results drain
+    a_traffic.fill_random(data_rng, 0, 0, e4m3_mix());
+    a_traffic.scales_random(data_rng, 118, 134);
+    b_traffic.fill_random(data_rng, 0, 0, e4m3_mix());
+    b_traffic.scales_random(data_rng, 118, 134);
+    a_extra.fill_random(data_rng, 0, 1, e5m2_mix());
+    a_traffic.add_beats(1, beats);
+    b_traffic.add_beats(1, perm, beats);
+    a_extra.add_beats(0, beats);
     queue_beats(beats);
     counter_low = board.model.get_counter(streams[1]);
-    for (int i = 0; i < 7; i++) send(commands::make(i % 2, 0, 1, 0, .stochastic(i % 2), .pattern(1), .stream(streams[1])));
-    while (board.next_receive < 2) @(posedge clk);
-    while (!(fill_presenting && fill_ready === 1'b0 && cmd_presenting && cmd_ready === 1'b0)) @(posedge clk);
-    wait_cycles(data_rng.below(40));
-    if (!fill_presenting || !cmd_presenting) fail("bench: no fill beat or command offered at the reset");
+    send(commands::make(0, 0, 1, 0, .stochastic(1), .pattern(1), .stream(streams[1])));
+    send(commands::make(1, 0, 1, 0, .pattern(1), .stream(streams[1])));
+    while (board.passes.size() < 3 || board.passes[2].beats_received == 0) @(posedge clk);
 
-    // Start an APB write to a free pattern, then reset while it crosses
+    // An APB write to a free pattern waits on clk while commands stream in and B1 fills
     fork
       begin
         apb_result_t result;
@@ -1219,19 +1232,24 @@ module dpa_tb;
       end
     join_none
     while (!(apb_psel && apb_penable)) @(posedge clk);
+    for (int i = 0; i < 8; i++) send(commands::make(i % 2, 1, 1, 0, .pattern(1), .stream(streams[1])));
+    fill_gap_pct = 0;
+    wait_cycles(1);
     #(0.001 * (1 + data_rng.below(1100)));
+    if (!fill_presenting || !cmd_presenting) fail("bench: no fill beat or command offered at the reset");
     seen_passes = 0;
     foreach (board.passes[i])
       if (commands::decode(board.passes[i].cmd).stream == streams[1] && board.passes[i].first_result_cycle >= 0) seen_passes++;
-    counter_before = board.model.get_counter(streams[1]);
     res_hold_high = 1;
     rst_n = 1'b0;
     assert_cycle = cycle;
-    note($sformatf("rst_n asserted with %0d commands and %0d fill beats queued, result beats pending: %0d",
-                   cmd_queue.size(), fill_queue.size(), board.passes.size() - board.next_receive));
+    note($sformatf("rst_n asserted with fill_ready %b, cmd_ready %b, %0d of %0d result beats of pass 2 taken",
+                   fill_ready, cmd_ready, board.passes[2].beats_received, board.beats_per_pass));
+    if (board.next_receive != 2) fail("bench: the reset did not come while pass 2's results drained");
     wait_cycles(8 + data_rng.below(12));
     held_fill = fill_offered;
-    held_command = cmd_offered;
+    held = commands::decode(cmd_offered);
+    counter_before = board.model.get_counter(streams[1]);
     if (fill_valid !== 1'b1 || cmd_valid !== 1'b1) fail("bench: valid fell during the reset");
     #(0.001 * (1 + data_rng.below(1100)));
     rst_n = 1'b1;
@@ -1255,22 +1273,23 @@ module dpa_tb;
       end
     join
 
-    // Every buffer is empty again: complete the held beat's content, refill the rest
-    held_content = -1;
-    foreach (a_next[i]) begin
-      beats.delete();
-      a_next[i].add_beats(i % 2 == 0 ? 1 : 0, beats);
-      foreach (beats[j]) if (beats[j].addr == held_fill.addr && beats[j].data == held_fill.data) held_content = i;
-      if (held_content == i) begin
-        foreach (beats[j]) if (!(beats[j].addr == held_fill.addr && beats[j].data == held_fill.data)) rest.push_back(beats[j]);
-        break;
-      end
+    // Every buffer is empty again: complete the held beat's content and fill the others
+    held_buffer = buffer_of(held_fill.addr);
+    if (held_buffer == 0) a_extra.add_beats(0, beats);
+    else if (held_buffer == 1) a_traffic.add_beats(1, beats);
+    else if (held_buffer == 3) b_traffic.add_beats(1, perm, beats);
+    else fatal($sformatf("bench: the held beat at %h is not part of the traffic", held_fill.addr));
+    foreach (beats[i]) if (!(beats[i].addr == held_fill.addr && beats[i].data == held_fill.data)) rest.push_back(beats[i]);
+    if (rest.size() != beats.size() - 1) fail($sformatf("bench: the held beat at %h is not in its content", held_fill.addr));
+    beats.delete();
+    foreach (a_fresh[i]) begin
+      a_fresh[i] = new();
+      a_fresh[i].fill_random(data_rng, 0, 0, e4m3_mix());
+      if (held_buffer != i) a_fresh[i].add_beats(i, rest);
     end
-    if (held_content < 0) fatal($sformatf("bench: the held beat at %h is not part of the A traffic", held_fill.addr));
-    other_a = held_content % 2 == 0 ? 0 : 1;
-    a_next[(held_content + 1) % 4].add_beats(other_a, rest);
-    b_again.fill_random(data_rng, 0, 0, e4m3_mix());
-    b_again.add_beats(0, perm, rest);
+    b_fresh.fill_random(data_rng, 0, 0, e4m3_mix());
+    b_fresh.add_beats(0, perm, rest);
+    if (held_buffer != 3) b_traffic.add_beats(1, perm, rest);
     queue_beats(rest);
 
     // Patterns are back to zero; the pending write landed before or after the reset
@@ -1291,10 +1310,9 @@ module dpa_tb;
     board.model.set_counter(streams[1], counter_after);
     note($sformatf("counter kept %0d updates across the reset", int'(counter_after - counter_low)));
 
-    // The held command releases its own A buffer; the last passes use the other one
-    other_a = commands::decode(held_command).a_buf ? 0 : 1;
-    send(commands::make(other_a, 0, 0, 0, .stochastic(1), .stream(streams[1])));
-    send(commands::make(other_a, 0, 1, 1, .acc_bf16(1), .pattern(2), .stream(streams[2])));
+    // The last passes use the buffers that the held command does not read
+    send(commands::make(!held.a_buf, !held.b_buf, 0, 0, .stochastic(1), .stream(streams[1])));
+    send(commands::make(!held.a_buf, !held.b_buf, 1, 1, .acc_bf16(1), .pattern(2), .stream(streams[2])));
     check_quiet_status("after the clk reset");
   endtask
 

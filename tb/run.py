@@ -79,9 +79,9 @@ def four_state_command(design):
                                      "--top", design["top"]]
 
 
-def judge(name, output, returncode):
+def judge(output, messages, returncode):
     lines = [line for line in output.splitlines() if line.strip()]
-    words = [word for word in FAIL_WORDS if word in output]
+    words = [word for word in FAIL_WORDS if word in output or word in messages]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if returncode != 0:
         return f"exit code {returncode}"
@@ -103,8 +103,8 @@ def run_one(command, design, plusargs):
     start = time.time()
     try:
         result = subprocess.run(arguments, cwd=ROOT, capture_output=True, text=True, timeout=RUN_SECONDS)
+        problem = judge(result.stdout, result.stderr, result.returncode)
         output = result.stdout + result.stderr
-        problem = judge(name, output, result.returncode)
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
         problem = f"timed out after {RUN_SECONDS} s"
