@@ -35,7 +35,8 @@ proc save_stage {design stage} {
   file mkdir build/$design/$stage
   write_db build/$design/$stage/$design.odb
   write_def build/$design/$stage/$design.def
-  puts "saved build/$design/$stage/$design.odb and .def"
+  write_verilog build/$design/$stage/$design.v
+  puts "saved build/$design/$stage/$design.odb, .def and .v"
 }
 
 # Engine outline, shared by both levels
