@@ -1,0 +1,127 @@
+# Project checks beside sign-off
+
+# The specification's limits (ALMADA-DPA plan, sections Timing targets and Clock plan)
+SLVT_LIMIT_PCT := 32
+INSERTION_LIMIT_PS := 600
+TILE_SKEW_LIMIT_PS := 80
+BLOCK_SKEW_LIMIT_PS := 100
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_THREADS ?= 3
+
+# The simulator starts one thread for each CPU that it may use, so the CPU
+# list pins its thread count and keeps the checks within their share.
+CHECK_CPUS ?= 0-2
+check_sim = taskset -c $(CHECK_CPUS) $(SIM_RUN)
+
+# Layout stages in flow order. A check takes the last one that has a database,
+# unless CHECK_STAGE names one.
+CHECK_STAGES := place clock route final
+CHECK_STAGE ?=
+check_stage = $(or $(CHECK_STAGE),$(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage)))))
+check_database = $(BUILD)/$(1)/$(call check_stage,$(1))/$(1).odb
+
+# Netlist of a level's stage: the flow's own, or one written from its database
+check_netlist = $(if $(wildcard $(BUILD)/$(1)/$(call check_stage,$(1))/$(1).v),$(BUILD)/$(1)/$(call check_stage,$(1))/$(1).v,$(CHECK_DIR)/$(1)/$(call check_stage,$(1))/$(1).v)
+define write_check_netlist
+	if [ ! -s $(BUILD)/$(1)/$(call check_stage,$(1))/$(1).v ]; then \
+	  test -n "$(call check_stage,$(1))" || { echo "checks: $(1) has no layout database yet"; exit 1; }; \
+	  echo "checks: writing the netlist of $(1) at $(call check_stage,$(1))"; \
+	  DATABASE=$(call check_database,$(1)) NETLIST=$(call check_netlist,$(1)) \
+	  $(LAYOUT_RUN) scripts/scan_shift/write_netlist.tcl > $(CHECK_DIR)/$(1)_netlist.log 2>&1 \
+	    || { tail -n 5 $(CHECK_DIR)/$(1)_netlist.log; exit 1; }; \
+	fi
+endef
+
+check_srams := fakeram_256x128 fakeram_256x64 fakeram7_128x64
+
+.PHONY: checks check-scan check-four-state check-vt check-clock check-flat-timing \
+	$(addprefix check-scan-,$(LEVELS)) $(addprefix check-vt-,$(LEVELS))
+
+# Every check, each failing while its inputs are missing (make -k runs them all)
+checks: check-four-state check-scan-dpa_top $(addprefix check-vt-,$(LEVELS)) check-clock check-flat-timing
+
+# Scan shift simulation
+# SCAN_NETLIST replaces the netlist of the level that LEVEL names, for a netlist of your own.
+SCAN_NETLIST ?=
+scan_netlist = $(if $(and $(SCAN_NETLIST),$(filter $(1),$(LEVEL))),$(SCAN_NETLIST),$(call check_netlist,$(1)))
+scan_prepare = mkdir -p $(CHECK_DIR); $(if $(and $(SCAN_NETLIST),$(filter $(1),$(LEVEL))),,$(call write_check_netlist,$(1)))
+check-scan: check-scan-$(LEVEL)
+
+check-scan-dpa_tile:
+	@$(call scan_prepare,dpa_tile)
+	TOP=dpa_tile NETLIST=$(call scan_netlist,dpa_tile) OUT=$(CHECK_DIR)/dpa_tile/scan_shift \
+	PLATFORM_DIR=$(CHECK_PLATFORM) SHIFT_CLOCKS="clk" SHIFT_HIGH="rst_n test_mode scan_en" \
+	LAYOUT_RUN="$(LAYOUT_RUN)" SIM_RUN="$(check_sim)" \
+	scripts/scan_shift/scan_shift.sh
+
+# The top's chains run through the tile's, so the tile's trace comes first
+check-scan-dpa_top: check-scan-dpa_tile
+	@$(call scan_prepare,dpa_top)
+	TOP=dpa_top NETLIST=$(call scan_netlist,dpa_top) OUT=$(CHECK_DIR)/dpa_top/scan_shift \
+	PLATFORM_DIR=$(CHECK_PLATFORM) SHIFT_CLOCKS="clk pclk" SHIFT_HIGH="rst_n presetn test_mode scan_en" \
+	MACRO_LEFS="$(foreach sram,$(check_srams),$(CHECK_PLATFORM)/lef/$(sram).lef) $(BUILD)/dpa_tile/abstract/dpa_tile.lef" \
+	BLOCK_TRACES="dpa_tile=$(CHECK_DIR)/dpa_tile/scan_shift" \
+	SIM_MODELS="$(wildcard macros/*.v) $(call check_netlist,dpa_tile)" \
+	LAYOUT_RUN="$(LAYOUT_RUN)" SIM_RUN="$(check_sim)" \
+	scripts/scan_shift/scan_shift.sh
+
+# Four-state simulation of the top's RTL
+# FOUR_STATE_REPLACE takes pairs ORIGINAL=COPY, to run a changed copy of an RTL file.
+FOUR_STATE_SEED ?= 1
+FOUR_STATE_REPLACE ?=
+four_state_rtl = $(foreach file,$(call rtl_closure,dpa_top),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(FOUR_STATE_REPLACE))),$(file)))
+
+check-four-state:
+	RTL_FILES="$(four_state_rtl)" MODEL_FILES="$(wildcard macros/*.v)" SEED=$(FOUR_STATE_SEED) \
+	OUT=$(CHECK_DIR)/dpa_top/four_state PLATFORM_DIR=$(CHECK_PLATFORM) SIM_RUN="$(check_sim)" \
+	scripts/four_state/four_state.sh
+
+# SLVT share of each level
+# VT_INPUT replaces the level's layout, for a DEF or netlist of your own.
+VT_INPUT ?=
+check-vt: check-vt-$(LEVEL)
+
+$(addprefix check-vt-,$(LEVELS)): check-vt-%:
+	test -n "$(or $(VT_INPUT),$(call check_stage,$*))" || { echo "vt_share: FAIL, $* has no layout yet"; exit 1; }
+	tclsh scripts/vt_share.tcl $(or $(VT_INPUT),$(BUILD)/$*/$(call check_stage,$*)/$*.def) $(SLVT_LIMIT_PCT)
+
+# Clock insertion and skew
+# The whole block is timed flat once the top is routed and its sign-off run has
+# written the final netlists and parasitics. Until then the tile is timed alone
+# from its clock tree database, with parasitics estimated from placement.
+SIGNOFF_OUT := $(BUILD)/signoff
+flat_inputs := $(SIGNOFF_OUT)/dpa_top/layout/final.v $(SIGNOFF_OUT)/dpa_top/parasitics/CORNER.spef \
+	$(SIGNOFF_OUT)/dpa_tile/layout/final.v $(SIGNOFF_OUT)/dpa_tile/parasitics/CORNER.spef
+flat_environment = TOP=dpa_top BLOCK=dpa_tile \
+	TOP_NETLIST=$(SIGNOFF_OUT)/dpa_top/layout/final.v TOP_SPEF_PATTERN=$(SIGNOFF_OUT)/dpa_top/parasitics/CORNER.spef \
+	BLOCK_NETLIST=$(SIGNOFF_OUT)/dpa_tile/layout/final.v BLOCK_SPEF_PATTERN=$(SIGNOFF_OUT)/dpa_tile/parasitics/CORNER.spef
+CLOCK_CORNERS ?= SS FF
+CLOCK_LEVEL ?= $(if $(wildcard $(SIGNOFF_OUT)/dpa_top/layout/final.v),block,tile)
+clock_limits = INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) TILE_SKEW_LIMIT_PS=$(TILE_SKEW_LIMIT_PS) \
+	BLOCK_SKEW_LIMIT_PS=$(BLOCK_SKEW_LIMIT_PS)
+
+check-clock:
+ifeq ($(CLOCK_LEVEL),block)
+	$(clock_limits) $(flat_environment) INPUTS="$(flat_inputs)" SDC=constraints/dpa_top.func.sdc \
+	OUT=$(CHECK_DIR)/dpa_top/clock CLOCK_CORNERS="$(CLOCK_CORNERS)" \
+	PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	scripts/clock_report.sh
+else
+	test -n "$(filter-out place,$(call check_stage,dpa_tile))" \
+	  || { echo "clock_report: FAIL, dpa_tile has no clock tree database yet"; exit 1; }
+	$(clock_limits) DATABASE=$(call check_database,dpa_tile) INPUTS="$(call check_database,dpa_tile)" \
+	SDC=constraints/dpa_tile.func.sdc OUT=$(CHECK_DIR)/dpa_tile/clock CLOCK_CORNERS="$(CLOCK_CORNERS)" \
+	PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	scripts/clock_report.sh
+endif
+
+# Flat timing of the whole block
+TIMING_MODES ?= func capture shift
+TIMING_CORNERS ?= SS FF
+
+check-flat-timing:
+	$(flat_environment) TIMING_MODES="$(TIMING_MODES)" TIMING_CORNERS="$(TIMING_CORNERS)" \
+	OUT=$(CHECK_DIR)/dpa_top/flat_timing PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) \
+	LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flat_timing/flat_timing.sh
