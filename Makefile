@@ -91,6 +91,7 @@ $(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
 
 # Layout
 include $(wildcard flow/layout.mk)
+include scripts/checks.mk
 
 # Sign-off, every level in order
 signoff:
