@@ -43,7 +43,7 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim equiv signoff views
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim equiv signoff views ci model-check docs
 all: synth-all
 
 # Synthesis
@@ -97,6 +97,21 @@ include scripts/checks.mk
 signoff:
 	signoff run signoff/dpa_tile.toml
 	signoff run signoff/dpa_top.toml
+
+# Reference model self-check
+model-check:
+	$(MAKE) -C model check
+
+# Documents render without warnings
+docs:
+	mkdir -p $(BUILD)/doc
+	for page in doc/*.rst README.rst; do \
+	  python3 -m docutils --report=2 --halt=2 $$page $(BUILD)/doc/$$(basename $$page .rst).html; \
+	done
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
 
 # Hand-off views
 views:
