@@ -32,7 +32,8 @@ package dpa_scoreboard_pkg;
     logic [127:0] data;
   } beat_t;
 
-  // Network permutations through one place, so their loops are built once
+  // Network permutations
+  // They go through one class, so their loops are compiled once.
   class routing;
     static function void identity(output int perm [64]);
       for (int p = 0; p < 64; p++) perm[p] = p;
@@ -51,8 +52,9 @@ package dpa_scoreboard_pkg;
     endfunction
   endclass
 
-  // Mirrors every taken beat, command and register write into the model and
-  // compares every result beat with it
+  // Scoreboard
+  // It mirrors every taken beat, command and register write into the model and
+  // compares every result beat.
   class scoreboard;
     longint cycle;
     int error_count;
@@ -96,7 +98,8 @@ package dpa_scoreboard_pkg;
       if (error_count == 25) $display("[%0d] further errors are counted, not printed", cycle);
     endfunction
 
-    // The first pass tells LANES; start the model and replay what was taken so far
+    // Start the model
+    // The first pass gives LANES, and everything taken before it is replayed.
     function void start_model(int lane_count);
       logic [127:0] beats [$];
       lanes = lane_count;
@@ -137,7 +140,7 @@ package dpa_scoreboard_pkg;
       process();
     endfunction
 
-    // A successful pattern write during a hold is ordered where its access began
+    // A pattern write that succeeds during a hold is ordered where its access began.
     function void pattern_written(int p, int s, logic [31:0] value, bit at_access_start);
       event_t item;
       item.kind = EVENT_PATTERN;
@@ -172,8 +175,8 @@ package dpa_scoreboard_pkg;
       return model.buffer_full(int'(c.a_buf)) && model.buffer_full(2 + int'(c.b_buf));
     endfunction
 
-    // Write beats and run passes in the order the design must: a beat for a
-    // full buffer waits for its release, and a pass waits for both its buffers
+    // Apply taken transfers in order
+    // A beat for a full buffer waits for its release, and a pass waits for both its buffers.
     function void process();
       event_t item;
       bit progress;
@@ -207,7 +210,8 @@ package dpa_scoreboard_pkg;
       compare();
     endfunction
 
-    // Earliest start: not before its command, its buffers, or the end of the pass before
+    // Compute the expected beats
+    // A pass starts no earlier than its command, its buffers, or the end of the pass before it.
     function void compute_pass(int index);
       logic [127:0] beats [$];
       longint start;
@@ -281,7 +285,7 @@ package dpa_scoreboard_pkg;
       compare();
     endfunction
 
-    // Forget what a clk reset abandons; the caller calls this when rst_n rises
+    // Drop what a clk reset abandons
     function void reset(longint assert_cycle);
       for (int i = next_receive; i < passes.size(); i++) begin
         passes[i].abandoned_cycle = assert_cycle;
@@ -324,9 +328,10 @@ package dpa_scoreboard_pkg;
         end
     endfunction
 
-    // Pattern p over an access window: 0 certainly free, 1 certainly in use, 2 either.
-    // A pass leaves the network before its first result beat, and no earlier than
-    // 32 cycles before the end of its earliest possible run.
+    // Judge a pattern's use
+    // The result is 0 if the pattern is certainly free over the access, 1 if it is certainly
+    // in use and 2 otherwise. A pass leaves the network before its first result beat, and no
+    // earlier than 32 cycles before the end of its earliest possible run.
     function int pattern_use(int p, longint t0, longint t1);
       bit in_use = 0;
       bit free = 1;

@@ -10,14 +10,18 @@ module dpa_tb;
   localparam logic [11:0] SEED_LOW = 12'h008;
   localparam logic [11:0] SEED_HIGH = 12'h00c;
 
+  // Command bits that the design ignores
+  localparam logic [63:0] RESERVED_BITS = 64'hffff_ffff_fffc_0000;
+
   function automatic logic [11:0] pattern_addr(int p, int s);
     return 12'h100 + 12'(64 * p + 4 * s);
   endfunction
 
   // Expected APB responses
-  localparam int EXPECT_OKAY = 0;
-  localparam int EXPECT_ERROR = 1;
-  localparam int EXPECT_EITHER = 2;
+  localparam int EXPECT_ANY = 0;
+  localparam int EXPECT_OKAY = 1;
+  localparam int EXPECT_ERROR = 2;
+  localparam int EXPECT_FROM_USE = 3;
 
   // Run settings
   string test_name = "random";
@@ -25,7 +29,7 @@ module dpa_tb;
   real period_ns = 1.176;
   longint cycle_limit = 60000;
 
-  // Ports of the design
+  // Design ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic pclk = 1'b0;
@@ -86,7 +90,8 @@ module dpa_tb;
     .scan_out(scan_out)
   );
 
-  // Random sources: operands, port timing, APB and clock jitter apart
+  // Random sources
+  // Operands, port timing and APB draw apart, so a change in one leaves the others alone.
   random_source data_rng;
   random_source port_rng;
   random_source apb_rng;
@@ -97,7 +102,8 @@ module dpa_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Give pclk a seed-dependent odd phase and a few ps of edge jitter, keeping 5.0 ns on average
+  // Offset pclk by an odd phase
+  // Each edge moves by up to 12 ps and the phase follows the seed, so the mean period stays 5.0 ns.
   initial begin
     random_source jitter;
     int clock_seed;
@@ -141,12 +147,11 @@ module dpa_tb;
 
   always @(posedge clk) if (cycle > cycle_limit) fatal($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
 
-  // Reset windows: outputs are judged only after a reset has acted
+  // Check outputs in and after reset
+  // Outputs are judged from the third edge of a reset on, when the two-stage synchronizer has acted.
   int clk_reset_edges = 0;
   bit clk_reset_seen = 0;
   bit clk_reset_window = 0;
-  longint reset_assert_cycle = -1;
-  longint reset_release_cycle = -1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -188,13 +193,13 @@ module dpa_tb;
       fail("unknown apb_pready after reset");
   end
 
-  // Master side of the APB reset
+  // Reset the APB master
   always @(negedge presetn) begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   end
 
-  // Port timing settings of the run
+  // Port timing of the run
   int fill_gap_pct = 0;
   int cmd_gap_pct = 0;
   int res_stall_pct = 0;
@@ -249,7 +254,8 @@ module dpa_tb;
     end
   end
 
-  // Result monitor, with the rule that an offered beat holds until taken
+  // Result monitor
+  // An offered beat must hold until it is taken.
   bit res_pending = 0;
   logic [127:0] res_pending_data;
   longint res_beats_taken = 0;
@@ -273,11 +279,10 @@ module dpa_tb;
     res_ready <= !res_hold_low && (res_hold_high || !port_rng.percent(res_stall_pct));
   end
 
-  // APB master, driving just after the pclk edge. One engine runs the accesses
-  // in request order, so every caller shares its code and the bus is never shared.
+  // APB master
+  // One engine runs the accesses in request order and drives them just after the pclk edge,
+  // so callers share its code and never contend for the bus.
   localparam real DRIVE_DELAY = 0.05;
-
-  localparam int EXPECT_ANY = -1;
 
   typedef struct {
     int id;
@@ -333,7 +338,7 @@ module dpa_tb;
       apb_pprot = 3'(apb_rng.next());
       @(posedge pclk);
 
-      // Access phase, until apb_pready; presetn cuts it short
+      // Wait in the access phase
       waited = 0;
       if (presetn === 1'b1) begin
         #(DRIVE_DELAY);
@@ -402,15 +407,17 @@ module dpa_tb;
     data = result.rdata;
   endtask
 
-  // Write one pattern word; the scoreboard waits for the outcome before it runs more passes
-  task automatic write_pattern_word(input int p, input int s, input logic [31:0] value, input int expectation = -1,
+  // Write one pattern word
+  // The scoreboard runs no pass until the outcome is known, because a write that succeeds
+  // applies to the commands taken during its access.
+  task automatic write_pattern_word(input int p, input int s, input logic [31:0] value, input int expectation,
                                     output bit written);
     apb_result_t result;
     int use_state;
     board.start_hold();
     apb_request(1, pattern_addr(p, s), value, 4'b1111, EXPECT_ANY, result);
     use_state = board.pattern_use(p, result.t0, result.t1);
-    if (expectation < 0) expectation = use_state == 2 ? EXPECT_EITHER : (use_state == 1 ? EXPECT_ERROR : EXPECT_OKAY);
+    if (expectation == EXPECT_FROM_USE) expectation = use_state == 2 ? EXPECT_ANY : (use_state == 1 ? EXPECT_ERROR : EXPECT_OKAY);
     written = result.completed && !result.slverr;
     if (!result.completed) fail($sformatf("write of pattern %0d stage %0d did not complete", p, s));
     else if (expectation == EXPECT_ERROR && !result.slverr)
@@ -433,7 +440,7 @@ module dpa_tb;
       fail($sformatf("pattern %0d stage %0d reads %h, expected %h", p, s, value, board.model.get_pattern_word(p, s)));
   endtask
 
-  // Counters go through SEED_SELECT, SEED_LOW and SEED_HIGH
+  // Seed counter access
   task automatic write_counter(input int stream, input logic [63:0] value);
     if (board.stream_busy(stream) && !board.defer_passes)
       fatal($sformatf("bench: counter %0d written while a pass on it is outstanding", stream));
@@ -461,7 +468,8 @@ module dpa_tb;
       fail($sformatf("counter %0d reads %h, expected %h", stream, value, board.model.get_counter(stream)));
   endtask
 
-  // STATUS against the scoreboard; pattern bits are judged only where certain
+  // Check STATUS pattern bits
+  // Only bits whose state is certain over the whole access are judged.
   task automatic check_status_patterns();
     logic [31:0] value;
     apb_result_t result;
@@ -475,7 +483,7 @@ module dpa_tb;
     end
   endtask
 
-  // Compare STATUS with want in the bits of mask
+  // Check STATUS under a mask
   task automatic check_status(input logic [31:0] want, input string where, input logic [31:0] mask = '1);
     logic [31:0] value;
     apb_read(STATUS, value);
@@ -483,12 +491,12 @@ module dpa_tb;
       fail($sformatf("STATUS %s reads %h, expected %h in the bits of %h", where, value, want & mask, mask));
   endtask
 
-  // Test helpers
+  // Test sequencing
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
 
-  // Hand beats to the fill driver; the list is emptied for reuse
+  // Queue beats and empty the list
   task automatic queue_beats(ref fill_beat_t beats [$]);
     foreach (beats[i]) fill_queue.push_back(beats[i]);
     beats.delete();
@@ -542,14 +550,15 @@ module dpa_tb;
       fail($sformatf("scoreboard holds %0d expected and %0d unmatched beats", board.expected.size(), board.received.size()));
   endtask
 
-  // Everything taken is done: STATUS must show only the full flags
+  // Check STATUS when idle
   task automatic check_quiet_status(string where);
     drain();
     if (board.fill_wait.size() != 0) fail($sformatf("%0d fill beats wait on full buffers at %s", board.fill_wait.size(), where));
-    check_status({27'd0, 1'b0, 4'd0, board.full_flags()}, where);
+    check_status({28'd0, board.full_flags()}, where);
   endtask
 
-  // Fill A0 and B0, send the first pass alone and learn LANES from its result beats
+  // Bring up and count lanes
+  // The first pass runs alone, and its result beats give LANES.
   task automatic bring_up(a_content a, b_content b, int perm [64], command_t first, int streams [$]);
     fill_beat_t a_beats [$], b_beats [$], merged [$];
     longint start;
@@ -595,7 +604,7 @@ module dpa_tb;
     end
   endfunction
 
-  // Passes of FP8 E4M3 operands, round to nearest even and FP32, then the largest products
+  // Run E4M3 passes
   task automatic test_fp8_e4m3();
     int streams [$];
     a_content a1 = new(), dr6_a = new();
@@ -615,7 +624,8 @@ module dpa_tb;
     a1.scales_random(data_rng, 110, 140);
     a1.add_beats(1, beats);
 
-    // Eight largest products of one sign in every group, rows 2 and 3 negative
+    // Build the largest products
+    // Rows 2 and 3 are negative, and columns from 16 on overflow.
     for (int m = 0; m < 4; m++) for (int k = 0; k < 512; k++) dr6_a.set_element(0, m, k, m < 2 ? DR6_POSITIVE : DR6_NEGATIVE);
     for (int m = 0; m < 4; m++) for (int b = 0; b < 16; b++) dr6_a.scale[m][b] = DR6_SCALE;
     for (int k = 0; k < 512; k++) for (int n = 0; n < 32; n++) dr6_b.set_element(0, k, n, DR6_POSITIVE);
@@ -638,13 +648,35 @@ module dpa_tb;
     check_quiet_status("after the FP8 passes");
   endtask
 
-  // E5M2 and mixed operands, stochastic rounding into BF16, then special values
+  // Build an infinity-times-zero grid
+  // Row r of column n meets its infinity times zero at element (n + r) mod 8 of group 32 + 8r + e,
+  // so every row of every column must end as NaN. Rows 0 and 1 put the infinity in A and
+  // rows 2 and 3 in B. The other operand of the pair sits at four elements of one parity, so a
+  // pattern that rotates the elements of every tile by an even step keeps the pairs aligned.
+  function automatic void zero_grid(a_content a, b_content b);
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 512; k++) a.set_element(0, m, k, {9'd0, 5'(data_rng.between(12, 18)), 2'(data_rng.below(4))});
+    for (int k = 0; k < 512; k++)
+      for (int n = 0; n < 32; n++) b.set_element(0, k, n, {9'd0, 5'(data_rng.between(12, 18)), 2'(data_rng.below(4))});
+    for (int r = 0; r < 4; r++)
+      for (int e = 0; e < 8; e++) begin
+        int g = 32 + 8 * r + e;
+        for (int j = 0; j < 4; j++) a.set_element(0, r, 8 * g + (e + 2 * j) % 8, r < 2 ? 16'h007c : 16'h0000);
+        for (int n = 0; n < 32; n++)
+          if ((n + r) % 8 == e) b.set_element(0, 8 * g + e, n, r < 2 ? 16'h0000 : 16'h007c);
+      end
+  endfunction
+
+  // Run E5M2 and mixed passes
   task automatic test_fp8_e5m2_sr();
     int streams [$];
-    a_content a1 = new(), special_a = new();
-    b_content b1 = new(), special_b = new();
+    a_content a1 = new(), special_a = new(), grid_a = new();
+    b_content b1 = new(), special_b = new(), grid_b = new();
     fill_beat_t beats [$];
+    logic [127:0] want [$];
     int perm [64];
+    logic [31:0] bits [11];
+    int first_grid;
     routing::identity(perm);
     pick_streams(3, streams);
     fill_gap_pct = 15;
@@ -657,7 +689,7 @@ module dpa_tb;
       a0.scales_random(data_rng, 115, 139);
       b0.fill_random(data_rng, 0, 0, e4m3_mix());
       b0.scales_random(data_rng, 115, 139);
-      bring_up(a0, b0, perm, commands::make(0, 0, 0, 0, .a_e5m2(1), .acc_bf16(1), .stochastic(1), .stream(streams[0])), streams);
+      bring_up(a0, b0, perm, commands::make(0, 0, 0, 1, .a_e5m2(1), .acc_bf16(1), .stochastic(1), .stream(streams[0])), streams);
     end
 
     a1.fill_random(data_rng, 0, 0, e4m3_mix());
@@ -666,8 +698,10 @@ module dpa_tb;
     b1.scales_random(data_rng, 100, 150);
     a1.add_beats(1, beats);
     b1.add_beats(1, perm, beats);
+    zero_grid(grid_a, grid_b);
+    grid_b.add_beats(0, perm, beats);
 
-    // Special values: a few NaN and infinite elements, infinity times zero, scale 0xFF
+    // Plant special values
     special_a.fill_random(data_rng, 0, 1, mix(10, 10, 2, 5, 25));
     special_a.scales_random(data_rng, 110, 144);
     special_b.fill_random(data_rng, 0, 1, mix(10, 10, 2, 5, 25));
@@ -677,23 +711,44 @@ module dpa_tb;
     special_b.set_element(0, 37, 4, 8'h3c);
     special_a.set_element(0, 2, 300, 8'hfc);
     special_a.set_element(0, 2, 301, 8'h7c);
+
+    // Scales one bit short of 0xFF are numbers, and their partners keep the product at 2^9
+    for (int block = 0; block < 8; block++) begin
+      logic [7:0] near = 8'hff ^ (8'h1 << block);
+      special_a.scale[3][block] = near;
+      for (int n = 0; n < 32; n++) special_b.scale[n][block] = 8'(255 + 8 - int'(near));
+      for (int n = 0; n < 32; n++) special_b.scale[n][8 + block] = near;
+      for (int m = 0; m < 4; m++) special_a.scale[m][8 + block] = 8'(255 + 8 - int'(near));
+    end
     special_a.scale[1][7] = 8'hff;
     special_b.scale[9][2] = 8'hff;
-    special_a.scale[3][0] = 8'hfe;
-    special_b.scale[20][0] = 8'hfe;
-    special_a.scale[3][15] = 8'h00;
     special_a.add_beats(1, beats);
     special_b.add_beats(1, perm, beats);
+    grid_a.add_beats(0, beats);
     queue_beats(beats);
 
     send(commands::make(1, 1, 1, 0, .b_e5m2(1), .acc_bf16(1), .stochastic(1), .stream(streams[1])));
     send(commands::make(0, 1, 1, 1, .a_e5m2(1), .b_e5m2(1), .stochastic(1), .stream(streams[2])));
     send(commands::make(1, 1, 0, 0, .a_e5m2(1), .b_e5m2(1), .stream(streams[0])));
     send(commands::make(1, 1, 1, 1, .a_e5m2(1), .b_e5m2(1), .acc_bf16(1), .stochastic(1), .stream(streams[1])));
+
+    // Rotate the elements of every tile by 2, 4 and 6 through patterns 1 to 3
+    for (int p = 1; p < 4; p++) begin
+      for (int q = 0; q < 64; q++) perm[q] = 8 * (q / 8) + (q % 8 + 2 * p) % 8;
+      routing::route(perm, bits);
+      write_pattern(p, bits);
+    end
+    wait_commands_sent();
+    first_grid = board.passes.size();
+    for (int p = 0; p < 4; p++) send(commands::make(0, 0, p == 3, p == 3, .a_e5m2(1), .b_e5m2(1), .pattern(p), .stream(streams[2])));
+    wait_passes_done();
+    for (int n = 0; n < board.beats_per_pass; n++) want.push_back({4{RESULT_NAN}});
+    for (int p = 0; p < 4; p++) board.check_known(first_grid + p, want, $sformatf("infinity times zero, elements rotated by %0d", 2 * p));
+    note("every element of every lane turned infinity times zero into NaN");
     check_quiet_status("after the E5M2 passes");
   endtask
 
-  // BF16 operands in both rounding modes and both accumulators
+  // Run BF16 passes
   task automatic test_bf16();
     int streams [$];
     a_content a1 = new();
@@ -713,7 +768,7 @@ module dpa_tb;
       bring_up(a0, b0, perm, commands::make(0, 0, 0, 0, .bf16(1), .stream(streams[0])), streams);
     end
 
-    // Specials: infinities, NaN, a subnormal times infinity, and values near the FP32 limits
+    // Plant BF16 specials
     a1.fill_random(data_rng, 1, 0, mix(4, 8, 2, 1, 254));
     b1.fill_random(data_rng, 1, 0, mix(4, 8, 2, 60, 200));
     a1.set_element(1, 0, 10, 16'h7f80);
@@ -729,7 +784,7 @@ module dpa_tb;
     send(commands::make(1, 0, 0, 1, .bf16(1), .acc_bf16(1), .stream(streams[0])));
     send(commands::make(1, 1, 1, 1, .bf16(1), .stochastic(1), .stream(streams[1])));
 
-    // The first pass runs for 512 cycles with two commands behind it
+    // Check STATUS mid-pass
     wait_commands_sent();
     if (cycle - board.passes[board.last_pass() - 2].taken_cycle < 40) wait_cycles(40);
     if (cycle - board.passes[board.last_pass() - 2].taken_cycle < 300)
@@ -737,7 +792,7 @@ module dpa_tb;
     check_quiet_status("after the BF16 passes");
   endtask
 
-  // Four patterns, back-to-back passes that alternate them, and writes to patterns in use
+  // Run routing patterns
   task automatic test_patterns();
     int streams [$];
     int perm [64], random_perm [64];
@@ -752,13 +807,13 @@ module dpa_tb;
     cmd_gap_pct = 0;
     res_stall_pct = 10;
 
-    // The transpose pattern must give out[8t+k] = in[8k+t] in the model too
+    // Check the transpose pattern
     transpose_bits = TRANSPOSE_STAGES;
     routing::of_pattern(transpose_bits, perm);
     for (int p = 0; p < 64; p++)
       if (perm[p] != 8 * (p % 8) + p / 8) fail($sformatf("transpose pattern maps output %0d to input %0d", p, perm[p]));
 
-    // A random permutation routed by the model, and random switch settings
+    // Route a random permutation
     for (int p = 0; p < 64; p++) random_perm[p] = p;
     for (int p = 63; p > 0; p--) begin
       int j = data_rng.below(p + 1);
@@ -771,7 +826,7 @@ module dpa_tb;
     foreach (perm[p]) if (perm[p] != random_perm[p]) fail($sformatf("routed pattern maps output %0d to %0d, asked %0d", p, perm[p], random_perm[p]));
     foreach (random_bits[s]) random_bits[s] = data_rng.next();
 
-    // B0 in K-major order, which the transpose pattern delivers in the standard layout
+    // Store B0 in K-major order
     a0.fill_random(data_rng, 0, 0, e4m3_mix());
     a0.scales_random(data_rng, 118, 134);
     b0.fill_random(data_rng, 0, 0, e4m3_mix());
@@ -794,7 +849,8 @@ module dpa_tb;
     check_pattern_word(0, 10);
     for (int p = 1; p < 4; p++) check_pattern_word(p, data_rng.below(11));
 
-    // Back to back with alternating patterns; pattern 1 is rewritten while its pass runs
+    // Alternate patterns back to back
+    // Pattern 1 is written while its pass runs, which must fail.
     send(commands::make(0, 0, 0, 0, .pattern(1), .stream(streams[0])));
     send(commands::make(1, 0, 0, 0, .pattern(2), .stream(streams[1])));
     send(commands::make(0, 0, 0, 0, .pattern(3), .stream(streams[0])));
@@ -802,14 +858,14 @@ module dpa_tb;
     send(commands::make(0, 0, 1, 0, .pattern(1), .stream(streams[0])));
     while (board.passes.size() < 3) @(posedge clk);
     wait_cycles(8);
-    write_pattern_word(1, 3, ~transpose_bits[3], -1, written);
+    write_pattern_word(1, 3, ~transpose_bits[3], EXPECT_FROM_USE, written);
     if (written) fail("pattern 1 was written while its pass ran");
     check_pattern_word(1, 3);
     check_status_patterns();
     wait_passes_done();
     note("alternating patterns done");
 
-    // A queued pass whose B buffer is empty: a write to its pattern must end at once
+    // Write the pattern of a waiting pass
     send(commands::make(1, 1, 0, 1, .pattern(3), .stream(streams[1])));
     wait_commands_sent();
     start = pcycle;
@@ -824,12 +880,12 @@ module dpa_tb;
     queue_beats(beats);
     check_quiet_status("after the queued pass");
 
-    // Free patterns take writes, and the next pass uses the new value
+    // Write a free pattern
     write_pattern_word(2, 4, ~routed_bits[4], EXPECT_OKAY, written);
     check_pattern_word(2, 4);
     send(commands::make(1, 0, 1, 1, .pattern(2), .stream(streams[0])));
 
-    // Error responses change nothing
+    // Check error responses
     apb_write(pattern_addr(0, 1), 32'hffffffff, EXPECT_ERROR, 4'b0111);
     apb_write(STATUS, 32'hffffffff, EXPECT_ERROR);
     apb_write(12'h010, 32'h1, EXPECT_ERROR);
@@ -843,7 +899,7 @@ module dpa_tb;
     check_quiet_status("after the pattern writes");
   endtask
 
-  // Seed counters: rerun from a restored counter, then a counter write raced against passes
+  // Run seed counter checks
   task automatic test_seeds();
     int streams [$];
     int probe_pass, bf16_pass, rerun_probe, rerun_bf16, first_raced;
@@ -877,7 +933,7 @@ module dpa_tb;
     check_counter(streams[0]);
     check_counter(streams[1]);
 
-    // Restore both counters and rerun: results must repeat bit for bit
+    // Rerun from restored counters
     write_counter(streams[0], start_counter[0]);
     write_counter(streams[1], start_counter[1]);
     send(commands::make(0, 0, 0, 0, .stochastic(1), .stream(streams[0])));
@@ -893,7 +949,7 @@ module dpa_tb;
     check_counter(streams[0]);
     check_counter(streams[1]);
 
-    // Race a 64-bit counter write against three passes on the same stream
+    // Race a counter write
     raced_base = board.model.get_counter(streams[2]);
     written = ~raced_base ^ {data_rng.next(), data_rng.next()};
     if (written[31:0] == raced_base[31:0]) written[31:0] = ~raced_base[31:0];
@@ -918,7 +974,8 @@ module dpa_tb;
     board.defer_passes = 0;
     read_counter(streams[2], final_counter);
 
-    // Passes before the write count up from the old value, the rest from the written one
+    // Place the raced write
+    // Passes before the write count up from the old value and the rest from the written one.
     order = -1;
     for (int i = 0; i <= 3; i++) if (final_counter === written + 64'(3 - i)) order = i;
     lower = 0;
@@ -941,11 +998,17 @@ module dpa_tb;
       end
     end
     board.model.set_counter(streams[2], final_counter);
-    send(commands::make(0, 0, 1, 1, .stochastic(1), .stream(streams[2])));
+    send(commands::make(0, 0, 0, 0, .stochastic(1), .stream(streams[2])));
+    wait_passes_done();
+
+    // Force a zero lane seed
+    // The fold gives column 5 a zero seed, which must become 1.
+    write_counter(streams[0], {32'h0, 32'(6 * 32'h9e3779b9)});
+    send(commands::make(0, 0, 1, 1, .stochastic(1), .stream(streams[0])));
     check_quiet_status("after the raced counter");
   endtask
 
-  // Distinct, structured columns whose sums are known in closed form
+  // Structured columns
   function automatic real column_value(int n);
     return n < 16 ? real'(n + 1) : -real'(n - 15);
   endfunction
@@ -976,7 +1039,7 @@ module dpa_tb;
     end
   endfunction
 
-  // Every partial sum is a small dyadic number, so FP32 holds it exactly
+  // Every partial sum is a small dyadic number, so FP32 holds it exactly.
   function automatic void structured_sums(bit bf16, int columns, ref logic [127:0] want [$]);
     int groups = bf16 ? 128 : 64;
     int size = bf16 ? 2 : 8;
@@ -1016,7 +1079,7 @@ module dpa_tb;
     structured_sums(0, board.beats_per_pass, fp8_want);
     fp8_passes.push_back(0);
 
-    // The same columns stored K-major in B1 and delivered by the transpose pattern
+    // Transpose the same columns
     transpose_bits = TRANSPOSE_STAGES;
     write_pattern(1, transpose_bits);
     routing::transpose(perm);
@@ -1026,7 +1089,7 @@ module dpa_tb;
     wait_passes_done();
     fp8_passes.push_back(board.last_pass());
 
-    // BF16 columns with the same structure
+    // Run BF16 columns
     structured_operands(1, a1, b1);
     structured_sums(1, board.beats_per_pass, bf16_want);
     routing::identity(perm);
@@ -1042,7 +1105,7 @@ module dpa_tb;
     check_quiet_status("after the structured columns");
   endtask
 
-  // Buffer ownership: fills aimed at buffers in use, scale beats, release bits
+  // Run buffer ownership checks
   task automatic test_buffers();
     int streams [$];
     a_content a_next = new(), a_bf16 = new();
@@ -1057,7 +1120,7 @@ module dpa_tb;
     res_stall_pct = 5;
     standard_bring_up(0, streams, commands::make(0, 0, 0, 0, .stream(streams[0])));
 
-    // A pass on A0 releases it; new A0 beats must wait at the port meanwhile
+    // Fill A0 while in use
     send(commands::make(0, 0, 1, 0, .stream(streams[1])));
     wait_commands_sent();
     command_cycle = cycle;
@@ -1073,7 +1136,8 @@ module dpa_tb;
     wait_passes_done();
     note("A beats waited for the buffer in use");
 
-    // New B scales wait at the head while the finishing pass still needs the old ones
+    // Queue B scales first
+    // They wait at the head while the finishing pass still needs the old scales.
     send(commands::make(0, 0, 0, 1, .stream(streams[1])));
     wait_commands_sent();
     b_next.fill_random(data_rng, 0, 0, e4m3_mix());
@@ -1088,7 +1152,7 @@ module dpa_tb;
     wait_passes_done();
     note("B scales waited for the finishing pass");
 
-    // BF16 data without its B scale beats never starts a pass
+    // Hold back B1 scale beats
     beats.delete();
     scales.delete();
     a_bf16.fill_random(data_rng, 1, 0, bf16_mix());
@@ -1108,7 +1172,7 @@ module dpa_tb;
     wait_passes_done();
     note("BF16 pass waited for its scale beats");
 
-    // FP8 A data without its scale beats never starts a pass either
+    // Hold back A1 scale beats
     beats.delete();
     scales.delete();
     a_next.fill_random(data_rng, 0, 0, e4m3_mix());
@@ -1123,7 +1187,25 @@ module dpa_tb;
     queue_beats(scales);
     wait_passes_done();
 
-    // Buffers kept over several passes until a release bit
+    // Refill A0 slowly behind a waiting command, its scales last
+    send(commands::make(0, 0, 1, 0, .stream(streams[1])));
+    wait_commands_sent();
+    beats.delete();
+    scales.delete();
+    a_next.fill_random(data_rng, 0, 1, e5m2_mix());
+    a_next.add_data_beats(0, beats);
+    a_next.add_scale_beats(0, scales);
+    fill_gap_pct = 60;
+    queue_beats(beats);
+    send(commands::make(0, 0, 0, 0, .a_e5m2(1), .pattern(3), .stream(streams[0])));
+    wait_fill_sent();
+    wait_cycles(120);
+    check_status({19'd0, 1'b0, 1'b0, 3'd1, 4'b1000, board.full_flags()}, "with A0 short of its scale beats");
+    queue_beats(scales);
+    wait_passes_done();
+    fill_gap_pct = 0;
+
+    // Keep buffers over passes
     send(commands::make(1, 1, 0, 0, .acc_bf16(1), .stream(streams[1])));
     send(commands::make(0, 1, 0, 0, .stochastic(1), .stream(streams[0])));
     check_quiet_status("with every buffer kept");
@@ -1134,7 +1216,7 @@ module dpa_tb;
     check_quiet_status("with every buffer released");
   endtask
 
-  // Back-pressure on every port, with a long result stall across two passes
+  // Run back-pressure checks
   task automatic test_backpressure();
     int streams [$];
     a_content a1 = new();
@@ -1154,7 +1236,7 @@ module dpa_tb;
     queue_beats(beats);
     wait_fill_sent();
 
-    // Hold res_ready low across two back-to-back passes
+    // Stall results across two passes
     cmd_gap_pct = 0;
     res_hold_low = 1;
     first = board.passes.size();
@@ -1169,7 +1251,7 @@ module dpa_tb;
     res_hold_low = 0;
     cmd_gap_pct = 50;
 
-    // Refill under heavy gaps while passes run
+    // Refill under heavy gaps
     b1.fill_random(data_rng, 0, 1, e5m2_mix());
     b1.scales_random(data_rng, 118, 134);
     a1.fill_random(data_rng, 0, 0, e4m3_mix());
@@ -1184,7 +1266,7 @@ module dpa_tb;
     check_quiet_status("after the stalls");
   endtask
 
-  // rst_n alone with fills, commands, results and an APB write in flight
+  // Reset rst_n in mid-traffic
   task automatic test_reset_clk();
     int streams [$];
     a_content a_traffic = new(), a_extra = new(), a_fresh [2];
@@ -1207,8 +1289,8 @@ module dpa_tb;
     foreach (pattern_bits[s]) pattern_bits[s] = data_rng.next();
     write_pattern(1, pattern_bits);
 
-    // Traffic: two passes with results stalled, A1 and B1 filling behind them; the reset
-    // comes while the second pass's results drain
+    // Start passes and fills
+    // The reset comes while the second pass's results drain.
     a_traffic.fill_random(data_rng, 0, 0, e4m3_mix());
     a_traffic.scales_random(data_rng, 118, 134);
     b_traffic.fill_random(data_rng, 0, 0, e4m3_mix());
@@ -1223,7 +1305,8 @@ module dpa_tb;
     send(commands::make(1, 0, 1, 0, .pattern(1), .stream(streams[1])));
     while (board.passes.size() < 3 || board.passes[2].beats_received == 0) @(posedge clk);
 
-    // An APB write to a free pattern waits on clk while commands stream in and B1 fills
+    // Start a pending APB write
+    // It waits on clk while commands stream in and B1 fills.
     fork
       begin
         apb_result_t result;
@@ -1259,7 +1342,7 @@ module dpa_tb;
     res_hold_high = 0;
     note("rst_n released; the held beat and command go in the first cycle ready is high");
 
-    // Ready must come back
+    // Wait for ready
     fork
       begin
         longint start = cycle;
@@ -1273,7 +1356,8 @@ module dpa_tb;
       end
     join
 
-    // Every buffer is empty again: complete the held beat's content and fill the others
+    // Refill every buffer
+    // The held beat's content is completed, and the other buffers get fresh content.
     held_buffer = buffer_of(held_fill.addr);
     if (held_buffer == 0) a_extra.add_beats(0, beats);
     else if (held_buffer == 1) a_traffic.add_beats(1, beats);
@@ -1292,7 +1376,8 @@ module dpa_tb;
     if (held_buffer != 3) b_traffic.add_beats(1, perm, rest);
     queue_beats(rest);
 
-    // Patterns are back to zero; the pending write landed before or after the reset
+    // Check patterns after reset
+    // The pending write may land before or after the reset.
     while (!apb_done) @(posedge clk);
     check_pattern_word(1, 0);
     check_pattern_word(1, 7);
@@ -1302,7 +1387,7 @@ module dpa_tb;
     board.pattern_written(2, 5, pattern_value, 0);
     board.process();
 
-    // The counter kept every update that a finished pass made, and no more than the model made
+    // Check the kept counter
     read_counter(streams[1], counter_after);
     if (counter_after < counter_low + 64'(seen_passes) || counter_after > counter_before)
       fail($sformatf("counter %0d reads %h after the reset, expected %h to %h", streams[1], counter_after,
@@ -1310,13 +1395,38 @@ module dpa_tb;
     board.model.set_counter(streams[1], counter_after);
     note($sformatf("counter kept %0d updates across the reset", int'(counter_after - counter_low)));
 
-    // The last passes use the buffers that the held command does not read
+    // Finish on the other buffers
     send(commands::make(!held.a_buf, !held.b_buf, 0, 0, .stochastic(1), .stream(streams[1])));
-    send(commands::make(!held.a_buf, !held.b_buf, 1, 1, .acc_bf16(1), .pattern(2), .stream(streams[2])));
+    send(commands::make(!held.a_buf, !held.b_buf, 0, 0, .acc_bf16(1), .pattern(2), .stream(streams[2])));
+    res_stall_pct = 0;
+    res_hold_high = 1;
     check_quiet_status("after the clk reset");
+
+    // Reset again near the end of a pass, with the ports idle
+    // The second pass ends about 256 cycles after the first one's results start.
+    send(commands::make(!held.a_buf, !held.b_buf, 0, 0, .stream(streams[1])));
+    send(commands::make(!held.a_buf, !held.b_buf, 0, 0, .stochastic(1), .stream(streams[2])));
+    wait_commands_sent();
+    while (board.passes[board.last_pass() - 1].beats_received == 0) @(posedge clk);
+    wait_cycles(256 - data_rng.below(48));
+    rst_n = 1'b0;
+    assert_cycle = cycle;
+    note($sformatf("rst_n asserted again with %0d of %0d result beats of the last pass taken",
+                   board.passes[board.last_pass()].beats_received, board.beats_per_pass));
+    wait_cycles(6);
+    rst_n = 1'b1;
+    board.reset(assert_cycle);
+    res_hold_high = 0;
+
+    // Refill and run once more
+    a_fresh[0].add_beats(0, rest);
+    b_fresh.add_beats(0, perm, rest);
+    queue_beats(rest);
+    send(commands::make(0, 0, 1, 1, .stochastic(1), .stream(streams[1])));
+    check_quiet_status("after the second clk reset");
   endtask
 
-  // presetn alone while clk traffic goes on
+  // Reset presetn during an access
   task automatic apb_reset_during(input logic [11:0] addr, input logic [31:0] data);
     fork
       begin
@@ -1354,7 +1464,7 @@ module dpa_tb;
     foreach (pattern_bits[s]) pattern_bits[s] = data_rng.next();
     write_pattern(3, pattern_bits);
 
-    // clk traffic that runs through both resets
+    // Start clk traffic
     a1.fill_random(data_rng, 0, 1, e5m2_mix());
     a2.fill_random(data_rng, 0, 0, e4m3_mix());
     a1.add_beats(1, beats);
@@ -1366,7 +1476,7 @@ module dpa_tb;
     traffic_passes = board.passes.size() + 3;
     wait_cycles(100);
 
-    // A pattern write cut by presetn lands completely or not at all
+    // Cut a pattern write
     apb_reset_during(pattern_addr(3, 6), ~pattern_bits[6]);
     apb_read(pattern_addr(3, 6), value);
     if (value !== pattern_bits[6] && value !== ~pattern_bits[6])
@@ -1375,7 +1485,7 @@ module dpa_tb;
     board.process();
     check_pattern_word(3, 5);
 
-    // A counter commit cut by presetn also lands whole or not at all
+    // Cut a counter commit
     counter_old = board.model.get_counter(streams[2]);
     counter_new = ~counter_old;
     apb_write(SEED_SELECT, 32'(streams[2]), EXPECT_OKAY);
@@ -1393,13 +1503,15 @@ module dpa_tb;
     board.counter_written(streams[2], counter_read);
     if (board.next_receive >= traffic_passes) note("bench: the traffic finished before the resets");
 
-    // The clk side went on: passes check, and a pass on the written counter agrees
+    // Check the clk side
     send(commands::make(0, 0, 1, 1, .stochastic(1), .stream(streams[2])));
     check_quiet_status("after the pclk resets");
     check_counter(streams[2]);
   endtask
 
-  // Sustained throughput: B resident, A refilled behind every pass
+  // Measure sustained throughput
+  // The figure is the MACs of count passes over the cycles from the first result beat
+  // of pass first to that of pass first + count.
   task automatic measure(string name, int first, int count, int macs_per_pass, int goal);
     longint span = board.passes[first + count].first_result_cycle - board.passes[first].first_result_cycle;
     real figure;
@@ -1445,14 +1557,14 @@ module dpa_tb;
     b_bf16.fill_random(data_rng, 1, 0, bf16_mix());
     bring_up(a[0], b_fp8, perm, commands::make(0, 0, 0, 0, .stochastic(1), .stream(streams[0])), streams);
 
-    // Load B1 and A1, then queue the whole A stream behind them
+    // Queue the A stream
     b_bf16.add_beats(1, perm, beats);
     for (int i = 1; i < 2 * measured; i++) a[i].add_beats(i % 2, beats);
     queue_beats(beats);
     while (fill_queue.size() > 66 * (2 * measured - 2)) @(posedge clk);
     wait_cycles(300);
 
-    // Back-to-back passes: FP8 on B0, then BF16 on B1
+    // Run passes back to back
     first_fp8 = board.passes.size();
     for (int i = 0; i < measured; i++) send(commands::make(i % 2, 0, 1, 0, .stochastic(i % 2 == 0), .stream(streams[i % 2])));
     first_bf16 = board.passes.size() + measured;
@@ -1465,7 +1577,7 @@ module dpa_tb;
     check_quiet_status("after the workload");
   endtask
 
-  // Random mix of passes, fills, port timing and APB traffic
+  // Run a random mix
   task automatic test_random();
     int streams [$];
     int perm [64];
@@ -1487,7 +1599,7 @@ module dpa_tb;
     end
 
     fork
-      // APB traffic: STATUS, pattern reads and pattern writes whatever their state
+      // Drive random APB traffic
       begin
         while (apb_running) begin
           int p = apb_rng.below(4), s = apb_rng.below(11);
@@ -1495,12 +1607,13 @@ module dpa_tb;
           case (apb_rng.below(3))
             0: check_status_patterns();
             1: check_pattern_word(p, s);
-            2: write_pattern_word(p, s, apb_rng.next(), -1, written);
+            2: write_pattern_word(p, s, apb_rng.next(), EXPECT_FROM_USE, written);
           endcase
         end
       end
 
-      // Jobs: A alternates buffers and is released every pass, B lives for one to three passes
+      // Run random jobs
+      // A alternates buffers and is released every pass, and B lives for one to three passes.
       begin
         for (int job = 0; job < jobs; job++) begin
           fill_beat_t beats [$];
@@ -1534,7 +1647,8 @@ module dpa_tb;
           release_b = b_uses_left == 0;
           c = commands::make(job % 2, b_current, 1, release_b, bf16, a_e5m2, b_e5m2, data_rng.below(2), data_rng.below(2),
                       data_rng.below(4), streams[data_rng.below(4)]);
-          send(c);
+          if (data_rng.below(2) == 0) send(c);
+          else cmd_queue.push_back(commands::encode(c) | ({data_rng.next(), data_rng.next()} & RESERVED_BITS));
           if (data_rng.below(8) == 0) begin
             int stall = data_rng.between(50, 400);
             note($sformatf("result port stalled for %0d cycles", stall));
@@ -1551,7 +1665,7 @@ module dpa_tb;
     check_quiet_status("after the random mix");
   endtask
 
-  // Run
+  // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1561,7 +1675,7 @@ module dpa_tb;
     cycle_limit = test_name == "workload" ? 40000 : 30000;
     $display("dpa_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    // Reset both domains from the start, released apart
+    // Release both resets
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (24) @(posedge clk);

@@ -26,7 +26,7 @@ package dpa_tb_pkg;
   localparam int FP8_PASS_CYCLES = 256;
   localparam int BF16_PASS_CYCLES = 512;
 
-  // Commands are built and read here, out of line
+  // Command fields
   class commands;
     static function logic [63:0] encode(command_t c);
       logic [63:0] word = '0;
@@ -115,12 +115,13 @@ package dpa_tb_pkg;
     return {2'd3, buffer, 5'd0, 4'(beat)};
   endfunction
 
-  // Buffer index as STATUS numbers it: A0, A1, B0, B1
+  // Buffer number in STATUS order
   function automatic int buffer_of(logic [11:0] addr);
     return (addr[10] ? 2 : 0) + int'(addr[9]);
   endfunction
 
-  // Repeatable random numbers, the same in every simulator
+  // Random numbers
+  // A generator of its own gives the same sequence in every simulator.
   class random_source;
     logic [63:0] state;
 
@@ -214,7 +215,7 @@ package dpa_tb_pkg;
             7'(source.below(128))};
   endfunction
 
-  // Standard mixes: normal values, some zeros and FP8 subnormals
+  // Standard mixes
   function automatic element_mix_t e4m3_mix();
     return mix(4, 10, 0, 1, 15);
   endfunction
@@ -227,7 +228,7 @@ package dpa_tb_pkg;
     return mix(4, 4, 0, 112, 142);
   endfunction
 
-  // Exact FP8 and BF16 encodings of small dyadic values
+  // Encode exact values
   function automatic logic [7:0] e4m3_of(real value);
     int exponent = 0;
     real magnitude = value < 0 ? -value : value;
@@ -239,7 +240,6 @@ package dpa_tb_pkg;
     return {sign, 4'(exponent + 7), 3'(int'((magnitude - 1.0) * 8.0))};
   endfunction
 
-  // FP32 encoding of a value that FP32 holds exactly
   function automatic logic [31:0] fp32_of(real value);
     logic [63:0] bits = $realtobits(value);
     if (value == 0.0) return 32'd0;
@@ -251,7 +251,7 @@ package dpa_tb_pkg;
     return bits[31:16];
   endfunction
 
-  // A buffer: 256 words of 64 bits and the row scales
+  // A buffer content
   class a_content;
     logic [63:0] word [256];
     logic [7:0] scale [4][16];
@@ -300,7 +300,8 @@ package dpa_tb_pkg;
     endfunction
   endclass
 
-  // B buffer: 256 words of 64 bytes as the network delivers them, and the column scales
+  // B buffer content
+  // Words hold what the network delivers, not what is stored.
   class b_content;
     logic [511:0] word [256];
     logic [7:0] scale [32][16];
@@ -327,7 +328,8 @@ package dpa_tb_pkg;
       for (int n = 0; n < 32; n++) for (int b = 0; b < 16; b++) scale[n][b] = 8'(source.between(low, high));
     endfunction
 
-    // Store each word so that output byte p, which takes input byte perm[p], holds byte p
+    // Store words for a pattern
+    // Input byte perm[p] holds delivered byte p.
     function void add_data_beats(bit buffer, int perm [64], ref fill_beat_t beats [$]);
       fill_beat_t beat;
       logic [511:0] stored;
@@ -367,7 +369,7 @@ package dpa_tb_pkg;
     end
   endfunction
 
-  // Merge two beat lists, taking one of first for every ratio of second
+  // Interleave two beat lists
   function automatic void interleave(ref fill_beat_t first [$], ref fill_beat_t second [$], input int ratio,
                                      ref fill_beat_t merged [$]);
     while (first.size() > 0 || second.size() > 0) begin
