@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module dpa_sync (
+    input  clk,
+    input  d,
+    output q
+);
+
+    reg first;
+    reg second;
+
+    always @(posedge clk) begin
+        first <= d;
+        second <= first;
+    end
+
+    assign q = second;
+
+endmodule
