@@ -1,21 +1,34 @@
-# Layout through placement
+# Layout
 
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= $(THREADS)
-LAYOUT_STAGES := floorplan global_place place
+LAYOUT_STAGES := floorplan global_place place clock route eco final
+REPAIR_CORNERS := SS FF
+VIEW_CORNERS := SS FF TT
 PICTURE_WIDTH ?= 800
 layout_macro_lefs := $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef) \
 	$(BUILD)/dpa_tile/abstract/dpa_tile.lef
 
 # Keys
-# A level's layout is redone when its netlist, constraints or scripts change.
-# The top also follows the tile, whose abstract it reads.
-layout_inputs = $(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1).sdc constraints/$(1).func.sdc) \
-	flow/layout.mk $(TOOLS_DIR)/tools.mk
+# A level's placement is redone when its netlist, constraints or scripts
+# change. Each stage after placement adds its own scripts to the key of the
+# stage before it, so that a change there redoes that stage and the later ones
+# only. The top also follows the tile's abstract.
+late_scripts := flow/common/figures.tcl flow/common/route.tcl flow/common/finish.tcl flow/common/views.tcl \
+	flow/common/stream_gds.py $(foreach level,$(LEVELS),flow/$(level)/clock.tcl flow/$(level)/eco.tcl)
+layout_inputs = $(filter-out $(late_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl)) \
+	$(wildcard constraints/$(1).sdc constraints/$(1).func.sdc) flow/layout.mk $(TOOLS_DIR)/tools.mk
 dpa_tile_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_tile),$(dpa_tile_SYNTH_KEY) $(LAYOUT_THREADS))
-dpa_top_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_top),$(dpa_top_SYNTH_KEY) $(dpa_tile_LAYOUT_KEY) \
+dpa_tile_abstract_KEY := $(call content_key,flow/common/views.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY))
+dpa_top_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_top),$(dpa_top_SYNTH_KEY) $(dpa_tile_abstract_KEY) \
 	$(LAYOUT_THREADS))
+dpa_tile_clock_KEY := $(call content_key,flow/dpa_tile/clock.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY))
+dpa_tile_route_KEY := $(call content_key,flow/common/route.tcl,$(dpa_tile_clock_KEY))
+dpa_tile_eco_KEY := $(call content_key,flow/dpa_tile/eco.tcl,$(dpa_tile_route_KEY))
+dpa_tile_final_KEY := $(call content_key,flow/common/finish.tcl flow/common/stream_gds.py,$(dpa_tile_eco_KEY))
+dpa_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(dpa_tile_final_KEY))
 layout_stamp = $(BUILD)/$(1)/$(2)/done-$($(1)_LAYOUT_KEY)
+stage_stamp = $(BUILD)/$(1)/$(2)/done-$($(1)_$(2)_KEY)
 
 # $(call layout_step,LEVEL,STAGE,SCRIPT,SETTINGS)
 define layout_step
@@ -42,16 +55,63 @@ $(call layout_stamp,$(1),place): $(call layout_stamp,$(1),global_place)
 	touch $$@
 endef
 $(eval $(call layout_rules,dpa_tile))
-$(eval $(call layout_rules,dpa_top,$(call layout_stamp,dpa_tile,abstract)))
+$(eval $(call layout_rules,dpa_top,$(call stage_stamp,dpa_tile,abstract)))
 
-# Tile abstract, one session for the LEF and one for each corner's timing view
-$(call layout_stamp,dpa_tile,abstract): $(call layout_stamp,dpa_tile,place)
-	$(call layout_step,dpa_tile,abstract,flow/dpa_tile/abstract.tcl,ABSTRACT_VIEW=lef)
-	for corner in SS FF; do \
-	  DESIGN=dpa_tile PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=constraints/dpa_tile.func.sdc \
-	  ABSTRACT_VIEW=lib CORNER=$$corner $(LAYOUT_RUN) flow/dpa_tile/abstract.tcl 2>&1 \
-	  | tee $(BUILD)/dpa_tile/abstract/$$corner.log; \
+# $(call view_step,LEVEL,STAGE,FOLDER,VIEW,CORNER)
+view_step = DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=constraints/$(1).func.sdc \
+	VIEW_STAGE=$(2) VIEW_DIR=$(3) VIEW=$(4) $(if $(5),CORNER=$(5)) $(LAYOUT_RUN) flow/common/views.tcl 2>&1 \
+	| tee $(3)/$(4)$(if $(5),_$(5)).log
+
+# Tile abstract from placement, for the top's early runs
+$(call stage_stamp,dpa_tile,abstract): $(call layout_stamp,dpa_tile,place)
+	@echo "layout of dpa_tile: abstract"
+	rm -rf $(BUILD)/dpa_tile/abstract && mkdir -p $(BUILD)/dpa_tile/abstract
+	$(call view_step,dpa_tile,place,$(BUILD)/dpa_tile/abstract,lef)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_step,dpa_tile,place,$(BUILD)/dpa_tile/abstract,lib,$$corner); \
 	done
+	touch $@
+
+# Tile clock tree, routing, ECO and final database
+$(call stage_stamp,dpa_tile,clock): $(call layout_stamp,dpa_tile,place)
+	$(call layout_step,dpa_tile,clock,flow/dpa_tile/clock.tcl,CORNERS='$(REPAIR_CORNERS)')
+	touch $@
+
+$(call stage_stamp,dpa_tile,route): $(call stage_stamp,dpa_tile,clock)
+	$(call layout_step,dpa_tile,route,flow/common/route.tcl,CORNERS='$(REPAIR_CORNERS)')
+	touch $@
+
+$(call stage_stamp,dpa_tile,eco): $(call stage_stamp,dpa_tile,route)
+	$(call layout_step,dpa_tile,eco,flow/dpa_tile/eco.tcl,CORNERS='$(REPAIR_CORNERS)')
+	touch $@
+
+# The GDS merges the kit's cell layouts into the routed DEF
+stream_lefs = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+stream_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(call stage_stamp,dpa_tile,final): $(call stage_stamp,dpa_tile,eco)
+	$(call layout_step,dpa_tile,final,flow/common/finish.tcl,CORNERS='$(REPAIR_CORNERS)')
+	klayout -zz -rd design=dpa_tile -rd def_file=$(BUILD)/dpa_tile/final/dpa_tile.def \
+	  -rd gds_file=$(BUILD)/dpa_tile/final/dpa_tile.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(stream_lefs)' -rd cell_gds_files='$(stream_cells)' \
+	  -r flow/common/stream_gds.py 2>&1 | tee $(BUILD)/dpa_tile/final/stream.log
+	test -s $(BUILD)/dpa_tile/final/dpa_tile.gds
+	touch $@
+
+# Tile hand-off views, each in a session of its own
+# Every corner's SPEF comes before its Liberty view, which reads it.
+tile_views := $(BUILD)/dpa_tile/views
+$(call stage_stamp,dpa_tile,views): $(call stage_stamp,dpa_tile,final)
+	@echo "layout of dpa_tile: views"
+	rm -rf $(tile_views) && mkdir -p $(tile_views)
+	$(call view_step,dpa_tile,final,$(tile_views),lef)
+	$(call view_step,dpa_tile,final,$(tile_views),netlist)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_step,dpa_tile,final,$(tile_views),spef,$$corner); \
+	  $(call view_step,dpa_tile,final,$(tile_views),lib,$$corner); \
+	done
+	cp $(BUILD)/dpa_tile/final/dpa_tile.gds $(BUILD)/dpa_tile/final/dpa_tile.def $(tile_views)/
+	cp $(wildcard constraints/dpa_tile*.sdc) $(tile_views)/
 	touch $@
 
 # Checks of the floorplan, pins, macros and scan chains
@@ -64,25 +124,36 @@ define check_floorplan
 	done
 endef
 
-# Picture of the placed layout
-# $(call layout_picture,LEVEL)
+# Picture of a stage's layout
+# $(call layout_picture,LEVEL,STAGE)
 define layout_picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) MACRO_LEFS='$(if $(filter dpa_top,$(1)),$(layout_macro_lefs))' \
-	LAYOUT_DEF=$(BUILD)/$(1)/place/$(1).def PICTURE=$(BUILD)/$(1)/place/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/$(1)/place/picture.log
-	test -s $(BUILD)/$(1)/place/$(1).png
+	LAYOUT_DEF=$(BUILD)/$(1)/$(2)/$(1).def PICTURE=$(BUILD)/$(1)/$(2)/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/$(1)/$(2)/picture.log
+	test -s $(BUILD)/$(1)/$(2)/$(1).png
 endef
 
 .PHONY: floorplan place abstract check-floorplan picture layout-ci
+.PHONY: tile-clock tile-route tile-eco tile-final tile-views tile-picture
 floorplan: $(call layout_stamp,$(LEVEL),floorplan)
 place: $(call layout_stamp,$(LEVEL),place)
-abstract: $(call layout_stamp,dpa_tile,abstract)
+abstract: $(call stage_stamp,dpa_tile,abstract)
+tile-clock: $(call stage_stamp,dpa_tile,clock)
+tile-route: $(call stage_stamp,dpa_tile,route)
+tile-eco: $(call stage_stamp,dpa_tile,eco)
+tile-final: $(call stage_stamp,dpa_tile,final)
+tile-views: $(call stage_stamp,dpa_tile,views)
+	@echo "tile views are current in $(tile_views)"
+	@ls $(tile_views)
+
+tile-picture: $(call stage_stamp,dpa_tile,final)
+	$(call layout_picture,dpa_tile,final)
 
 check-floorplan: $(call layout_stamp,$(LEVEL),place)
 	$(call check_floorplan,$(LEVEL))
 
 picture: $(call layout_stamp,$(LEVEL),place)
-	$(call layout_picture,$(LEVEL))
+	$(call layout_picture,$(LEVEL),place)
 
 # The tile through placement with scan, its checks and the early sign-off
 layout-ci: $(call layout_stamp,dpa_tile,place)

@@ -14,13 +14,23 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Read the corner's cell timing for every threshold flavour
+# Name the corners of a session that repairs setup and hold together
+set corners $corner
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+}
+
+# Read each corner's cell timing for every threshold flavour
 set cell_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} $cell_groups {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
+foreach lib_corner $corners {
+  set scope [expr {[info exists ::env(CORNERS)] ? [list -corner $lib_corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} $cell_groups {
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_${release}.lib.gz
+    }
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
 # Cells the kit reserves, and sequential cells that repair must not add

@@ -3,6 +3,11 @@
 set design dpa_tile
 source flow/common/setup.tcl
 
+# Keep the RVT XOR and XNOR cells out of repair
+# Their fast-corner views hold an arc that the slow ones lack, so every
+# constraint read warns once both corners are loaded.
+lappend dont_use_cells XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
 # floorplan
 set core_utilization 0.58
 set site asap7sc7p5t
@@ -22,9 +27,24 @@ set scan_enable_port scan_en
 set sync_patterns {}
 set lockup_master DLLx1_ASAP7_75t_R
 
-# routing
-set signal_layers M2-M5
-set clock_layers M4-M5
-
 # placement
 set place_density 0.66
+
+# clock tree
+set port_buffer BUFx3_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layers {M4 M5}
+set clock_cluster_diameter 25
+
+# repair after the tree and after routing, in ps
+set setup_margin 10
+set hold_margin 6
+
+# routing
+# Each layer keeps a share of its tracks for the detailed router. M4 carries
+# half of the tile's wire and keeps the smallest share, M2 the next smallest.
+set signal_layers M2-M5
+set clock_layers M4-M5
+set route_adjustments {M2 0.15 M3 0.2 M4 0.1 M5 0.2}
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
