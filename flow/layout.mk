@@ -3,8 +3,7 @@
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= $(THREADS)
 LAYOUT_STAGES := floorplan global_place place clock route eco final
-REPAIR_CORNERS := SS FF
-VIEW_CORNERS := SS FF TT
+include flow/dpa_tile/config.mk
 PICTURE_WIDTH ?= 800
 layout_macro_lefs := $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef) \
 	$(BUILD)/dpa_tile/abstract/dpa_tile.lef
@@ -19,14 +18,17 @@ late_scripts := flow/common/figures.tcl flow/common/route.tcl flow/common/finish
 layout_inputs = $(filter-out $(late_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl)) \
 	$(wildcard constraints/$(1).sdc constraints/$(1).func.sdc) flow/layout.mk $(TOOLS_DIR)/tools.mk
 dpa_tile_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_tile),$(dpa_tile_SYNTH_KEY) $(LAYOUT_THREADS))
-dpa_tile_abstract_KEY := $(call content_key,flow/common/views.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY))
+dpa_tile_abstract_KEY := $(call content_key,flow/common/views.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY) \
+	$(dpa_tile_VIEW_CORNERS))
 dpa_top_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_top),$(dpa_top_SYNTH_KEY) $(dpa_tile_abstract_KEY) \
 	$(LAYOUT_THREADS))
-dpa_tile_clock_KEY := $(call content_key,flow/dpa_tile/clock.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY))
+dpa_tile_clock_KEY := $(call content_key,flow/dpa_tile/clock.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY) \
+	$(dpa_tile_REPAIR_CORNERS))
 dpa_tile_route_KEY := $(call content_key,flow/common/route.tcl,$(dpa_tile_clock_KEY))
 dpa_tile_eco_KEY := $(call content_key,flow/dpa_tile/eco.tcl,$(dpa_tile_route_KEY))
 dpa_tile_final_KEY := $(call content_key,flow/common/finish.tcl flow/common/stream_gds.py,$(dpa_tile_eco_KEY))
-dpa_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(dpa_tile_final_KEY))
+dpa_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(dpa_tile_final_KEY) \
+	$(dpa_tile_VIEW_CORNERS))
 layout_stamp = $(BUILD)/$(1)/$(2)/done-$($(1)_LAYOUT_KEY)
 stage_stamp = $(BUILD)/$(1)/$(2)/done-$($(1)_$(2)_KEY)
 
@@ -67,22 +69,22 @@ $(call stage_stamp,dpa_tile,abstract): $(call layout_stamp,dpa_tile,place)
 	@echo "layout of dpa_tile: abstract"
 	rm -rf $(BUILD)/dpa_tile/abstract && mkdir -p $(BUILD)/dpa_tile/abstract
 	$(call view_step,dpa_tile,place,$(BUILD)/dpa_tile/abstract,lef)
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(dpa_tile_VIEW_CORNERS); do \
 	  $(call view_step,dpa_tile,place,$(BUILD)/dpa_tile/abstract,lib,$$corner); \
 	done
 	touch $@
 
 # Tile clock tree, routing, ECO and final database
 $(call stage_stamp,dpa_tile,clock): $(call layout_stamp,dpa_tile,place)
-	$(call layout_step,dpa_tile,clock,flow/dpa_tile/clock.tcl,CORNERS='$(REPAIR_CORNERS)')
+	$(call layout_step,dpa_tile,clock,flow/dpa_tile/clock.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	touch $@
 
 $(call stage_stamp,dpa_tile,route): $(call stage_stamp,dpa_tile,clock)
-	$(call layout_step,dpa_tile,route,flow/common/route.tcl,CORNERS='$(REPAIR_CORNERS)')
+	$(call layout_step,dpa_tile,route,flow/common/route.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	touch $@
 
 $(call stage_stamp,dpa_tile,eco): $(call stage_stamp,dpa_tile,route)
-	$(call layout_step,dpa_tile,eco,flow/dpa_tile/eco.tcl,CORNERS='$(REPAIR_CORNERS)')
+	$(call layout_step,dpa_tile,eco,flow/dpa_tile/eco.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	touch $@
 
 # The GDS merges the kit's cell layouts into the routed DEF
@@ -90,7 +92,7 @@ stream_lefs = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 stream_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(call stage_stamp,dpa_tile,final): $(call stage_stamp,dpa_tile,eco)
-	$(call layout_step,dpa_tile,final,flow/common/finish.tcl,CORNERS='$(REPAIR_CORNERS)')
+	$(call layout_step,dpa_tile,final,flow/common/finish.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	klayout -zz -rd design=dpa_tile -rd def_file=$(BUILD)/dpa_tile/final/dpa_tile.def \
 	  -rd gds_file=$(BUILD)/dpa_tile/final/dpa_tile.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files='$(stream_lefs)' -rd cell_gds_files='$(stream_cells)' \
@@ -106,7 +108,7 @@ $(call stage_stamp,dpa_tile,views): $(call stage_stamp,dpa_tile,final)
 	rm -rf $(tile_views) && mkdir -p $(tile_views)
 	$(call view_step,dpa_tile,final,$(tile_views),lef)
 	$(call view_step,dpa_tile,final,$(tile_views),netlist)
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(dpa_tile_VIEW_CORNERS); do \
 	  $(call view_step,dpa_tile,final,$(tile_views),spef,$$corner); \
 	  $(call view_step,dpa_tile,final,$(tile_views),lib,$$corner); \
 	done
