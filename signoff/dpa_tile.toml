@@ -1,0 +1,42 @@
+# dpa_tile sign-off configuration
+include = "signoff/dpa_tile.limits.toml"
+design = "designs/dpa_tile.json"
+
+[files]
+synth = "build/dpa_tile/synth/dpa_tile.v"
+def = "build/dpa_tile/final/dpa_tile.def"
+gds = "build/dpa_tile/final/dpa_tile.gds"
+
+# tile ports: the plan's split of the top's register-to-register paths
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# functional, scan shift and scan capture
+[[mode]]
+name = "func"
+sdc = ["constraints/dpa_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpa_tile.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpa_tile.capture.sdc"]
+
+# scan, which the layout inserts
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the four chains by place, so the RTL ties scan_out low and leaves scan_in unread"
+
+# a port of the interface that no tile logic reads
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass and its clock gates open on scan_en alone, so test_mode only passes through the tile's interface, as the interface defines it"
