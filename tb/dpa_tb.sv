@@ -696,6 +696,15 @@ module dpa_tb;
     a1.scales_random(data_rng, 115, 139);
     b1.fill_random(data_rng, 0, 1, mix(4, 15, 0, 1, 30));
     b1.scales_random(data_rng, 100, 150);
+
+    // Scales one bit short of 0xFF are numbers, and their partners keep the product at 2^9
+    for (int block = 0; block < 8; block++) begin
+      logic [7:0] near = 8'hff ^ (8'h1 << block);
+      a1.scale[3][block] = near;
+      for (int n = 0; n < 32; n++) b1.scale[n][block] = 8'(255 + 8 - int'(near));
+      for (int n = 0; n < 32; n++) b1.scale[n][8 + block] = near;
+      for (int m = 0; m < 4; m++) a1.scale[m][8 + block] = 8'(255 + 8 - int'(near));
+    end
     a1.add_beats(1, beats);
     b1.add_beats(1, perm, beats);
     zero_grid(grid_a, grid_b);
@@ -711,15 +720,6 @@ module dpa_tb;
     special_b.set_element(0, 37, 4, 8'h3c);
     special_a.set_element(0, 2, 300, 8'hfc);
     special_a.set_element(0, 2, 301, 8'h7c);
-
-    // Scales one bit short of 0xFF are numbers, and their partners keep the product at 2^9
-    for (int block = 0; block < 8; block++) begin
-      logic [7:0] near = 8'hff ^ (8'h1 << block);
-      special_a.scale[3][block] = near;
-      for (int n = 0; n < 32; n++) special_b.scale[n][block] = 8'(255 + 8 - int'(near));
-      for (int n = 0; n < 32; n++) special_b.scale[n][8 + block] = near;
-      for (int m = 0; m < 4; m++) special_a.scale[m][8 + block] = 8'(255 + 8 - int'(near));
-    end
     special_a.scale[1][7] = 8'hff;
     special_b.scale[9][2] = 8'hff;
     special_a.add_beats(1, beats);
@@ -748,12 +748,30 @@ module dpa_tb;
     check_quiet_status("after the E5M2 passes");
   endtask
 
+  // Build a BF16 infinity-times-zero grid
+  // Row r of column n meets infinity times zero at element (n + r) mod 2 of group 64 + 8r + 3e,
+  // with infinity in A for rows 0 and 1 and in B for rows 2 and 3. Every result must be NaN.
+  function automatic void bf16_zero_grid(a_content a, b_content b);
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 256; k++) a.set_element(1, m, k, {1'b0, 8'(data_rng.between(120, 134)), 7'(data_rng.below(128))});
+    for (int k = 0; k < 256; k++)
+      for (int n = 0; n < 32; n++) b.set_element(1, k, n, {1'b0, 8'(data_rng.between(120, 134)), 7'(data_rng.below(128))});
+    for (int r = 0; r < 4; r++)
+      for (int e = 0; e < 2; e++) begin
+        int g = 64 + 8 * r + 3 * e;
+        for (int i = 0; i < 2; i++) a.set_element(1, r, 2 * g + i, r < 2 ? 16'h7f80 : 16'h0000);
+        for (int n = 0; n < 32; n++)
+          if ((n + r) % 2 == e) b.set_element(1, 2 * g + e, n, r < 2 ? 16'h0000 : 16'h7f80);
+      end
+  endfunction
+
   // Run BF16 passes
   task automatic test_bf16();
     int streams [$];
-    a_content a1 = new();
-    b_content b1 = new();
+    a_content a1 = new(), grid_a = new();
+    b_content b1 = new(), grid_b = new();
     fill_beat_t beats [$];
+    logic [127:0] want [$];
     int perm [64];
     routing::identity(perm);
     pick_streams(2, streams);
@@ -780,6 +798,11 @@ module dpa_tb;
     b1.add_beats(1, perm, beats);
     queue_beats(beats);
 
+    bf16_zero_grid(grid_a, grid_b);
+    grid_a.add_beats(1, beats);
+    grid_b.add_beats(1, perm, beats);
+    queue_beats(beats);
+
     send(commands::make(0, 0, 0, 0, .bf16(1), .acc_bf16(1), .stochastic(1), .stream(streams[1])));
     send(commands::make(1, 0, 0, 1, .bf16(1), .acc_bf16(1), .stream(streams[0])));
     send(commands::make(1, 1, 1, 1, .bf16(1), .stochastic(1), .stream(streams[1])));
@@ -789,6 +812,12 @@ module dpa_tb;
     if (cycle - board.passes[board.last_pass() - 2].taken_cycle < 40) wait_cycles(40);
     if (cycle - board.passes[board.last_pass() - 2].taken_cycle < 300)
       check_status({19'd0, 1'b0, 1'b1, 3'd2, 4'b0001, 4'd0}, "while a BF16 pass runs", 32'hfffffff0);
+
+    // Every row of every column meets infinity times zero
+    send(commands::make(1, 1, 1, 1, .bf16(1), .stream(streams[0])));
+    wait_passes_done();
+    for (int n = 0; n < board.beats_per_pass; n++) want.push_back({4{RESULT_NAN}});
+    board.check_known(board.last_pass(), want, "BF16 infinity times zero");
     check_quiet_status("after the BF16 passes");
   endtask
 
@@ -1187,9 +1216,13 @@ module dpa_tb;
     queue_beats(scales);
     wait_passes_done();
 
-    // Refill A0 slowly behind a waiting command, its scales last
+    // Leave A0 empty behind a waiting command, then refill it slowly, its scales last
     send(commands::make(0, 0, 1, 0, .stream(streams[1])));
+    wait_passes_done();
+    send(commands::make(0, 0, 0, 0, .a_e5m2(1), .pattern(3), .stream(streams[0])));
     wait_commands_sent();
+    wait_cycles(300);
+    check_status({19'd0, 1'b0, 1'b0, 3'd1, 4'b1000, board.full_flags()}, "with A0 empty");
     beats.delete();
     scales.delete();
     a_next.fill_random(data_rng, 0, 1, e5m2_mix());
@@ -1197,7 +1230,6 @@ module dpa_tb;
     a_next.add_scale_beats(0, scales);
     fill_gap_pct = 60;
     queue_beats(beats);
-    send(commands::make(0, 0, 0, 0, .a_e5m2(1), .pattern(3), .stream(streams[0])));
     wait_fill_sent();
     wait_cycles(120);
     check_status({19'd0, 1'b0, 1'b0, 3'd1, 4'b1000, board.full_flags()}, "with A0 short of its scale beats");
@@ -1427,7 +1459,10 @@ module dpa_tb;
   endtask
 
   // Reset presetn during an access
-  task automatic apb_reset_during(input logic [11:0] addr, input logic [31:0] data);
+  task automatic apb_reset_during(input logic [11:0] addr, input logic [31:0] data, input logic [11:0] next_addr,
+                                  output logic [31:0] next_data);
+    bit next_done = 0;
+    apb_result_t next_result;
     fork
       begin
         apb_result_t result;
@@ -1441,10 +1476,20 @@ module dpa_tb;
     note($sformatf("presetn asserted during a write of %h", addr));
     repeat (4 + data_rng.below(6)) @(posedge pclk);
     while (apb_busy) @(posedge clk);
-    #(0.001 * (1 + data_rng.below(4900)));
+
+    // Queue the next access first, so that it starts at the first pclk edge after the release
     apb_immediate = 1;
+    fork
+      begin
+        apb_request(0, next_addr, 32'd0, 4'b0000, EXPECT_OKAY, next_result);
+        next_done = 1;
+      end
+    join_none
+    #(0.001 * (1 + data_rng.below(4900)));
     presetn = 1'b1;
     note("presetn released");
+    while (!next_done) @(posedge pclk);
+    next_data = next_result.rdata;
   endtask
 
   task automatic test_reset_apb();
@@ -1477,8 +1522,7 @@ module dpa_tb;
     wait_cycles(100);
 
     // Cut a pattern write
-    apb_reset_during(pattern_addr(3, 6), ~pattern_bits[6]);
-    apb_read(pattern_addr(3, 6), value);
+    apb_reset_during(pattern_addr(3, 6), ~pattern_bits[6], pattern_addr(3, 6), value);
     if (value !== pattern_bits[6] && value !== ~pattern_bits[6])
       fail($sformatf("pattern 3 stage 6 reads %h after the cut write, expected %h or %h", value, pattern_bits[6], ~pattern_bits[6]));
     board.pattern_written(3, 6, value, 0);
@@ -1490,14 +1534,10 @@ module dpa_tb;
     counter_new = ~counter_old;
     apb_write(SEED_SELECT, 32'(streams[2]), EXPECT_OKAY);
     apb_write(SEED_LOW, counter_new[31:0], EXPECT_OKAY);
-    apb_reset_during(SEED_HIGH, counter_new[63:32]);
-    begin
-      logic [31:0] word;
-      apb_read(SEED_LOW, word);
-      counter_read[31:0] = word;
-      apb_read(SEED_HIGH, word);
-      counter_read[63:32] = word;
-    end
+    apb_reset_during(SEED_HIGH, counter_new[63:32], SEED_LOW, value);
+    counter_read[31:0] = value;
+    apb_read(SEED_HIGH, value);
+    counter_read[63:32] = value;
     if (counter_read !== counter_old && counter_read !== counter_new)
       fail($sformatf("counter %0d reads %h after the cut commit, expected %h or %h", streams[2], counter_read, counter_old, counter_new));
     board.counter_written(streams[2], counter_read);
