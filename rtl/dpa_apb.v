@@ -129,19 +129,23 @@ module dpa_apb (
     assign uses_memory = ~error & ((is_low & ~access_write) | (is_high & access_write));
     assign pattern_change = ~error & is_pattern & access_write;
 
+    // Register file
+    reg [6:0]  seed_select;
+    reg [31:0] seed_low;
+    reg [31:0] seed_high;
+
     // Carry out a request once
-    reg  seed_read1;
-    reg  seed_read2;
+    reg  seed_read;
     reg  pattern_armed;
     wire pending;
     wire finish;
     wire pattern_refused;
     wire complete;
 
-    assign pending = rst_n & request_sync & ~acknowledge & ~seed_read1 & ~seed_read2 & ~pattern_armed;
+    assign pending = rst_n & request_sync & ~acknowledge & ~seed_read & ~pattern_armed;
     assign finish = pending & ~uses_memory & ~pattern_change;
     assign seed_request = pending & uses_memory;
-    assign complete = finish | pattern_armed | (seed_request & seed_grant & access_write);
+    assign complete = finish | pattern_armed | (seed_grant & access_write);
 
     assign seed_request_write = access_write;
     assign seed_request_index = seed_select;
@@ -153,11 +157,8 @@ module dpa_apb (
     assign pattern_write = pattern_armed & ~pattern_refused;
     assign pattern_data = access_data;
 
-    // Registers
-    reg [6:0]  seed_select;
-    reg [31:0] seed_low;
-    reg [31:0] seed_high;
-    wire       register_write;
+    // Write the registers
+    wire register_write;
 
     assign register_write = finish & access_write & ~error;
 
@@ -166,18 +167,16 @@ module dpa_apb (
             seed_select <= 7'd0;
             seed_low <= 32'd0;
             seed_high <= 32'd0;
-            seed_read1 <= 1'b0;
-            seed_read2 <= 1'b0;
+            seed_read <= 1'b0;
             pattern_armed <= 1'b0;
         end else begin
             if (register_write & is_select)
                 seed_select <= access_data[6:0];
             if (register_write & is_low)
                 seed_low <= access_data;
-            if (seed_read2)
+            if (seed_read)
                 seed_high <= seed_read_data[63:32];
-            seed_read1 <= seed_request & seed_grant & ~access_write;
-            seed_read2 <= seed_read1;
+            seed_read <= seed_grant & ~access_write;
             pattern_armed <= pattern_arm;
         end
     end
@@ -206,7 +205,7 @@ module dpa_apb (
     always @(posedge clk) begin
         if (!request_sync)
             acknowledge <= 1'b0;
-        else if (complete | seed_read2)
+        else if (complete | seed_read)
             acknowledge <= 1'b1;
     end
 
@@ -214,7 +213,7 @@ module dpa_apb (
         if (complete) begin
             response_data <= read_value;
             response_error <= error | (pattern_armed & pattern_refused);
-        end else if (seed_read2) begin
+        end else if (seed_read) begin
             response_data <= seed_read_data[31:0];
             response_error <= 1'b0;
         end

@@ -120,7 +120,7 @@ module dpa_fill (
         end
     end
 
-    // Load free entries from the port whatever fill_valid is, so that only the valid bits wait on it
+    // Load a free entry in every cycle. Only the valid bits wait on fill_valid, which arrives late.
     always @(posedge clk) begin
         if (head_valid & pop & tail_valid) begin
             head_addr <= tail_addr;
@@ -242,8 +242,8 @@ module dpa_fill (
             bsc_block <= 4'd0;
         end else begin
             bsc_valid <= bsc_load;
-            bsc_buf <= head_buf;
-            bsc_block <= head_addr[3:0];
+            bsc_buf <= bsc_load & head_buf;
+            bsc_block <= bsc_load ? head_addr[3:0] : 4'd0;
         end
     end
 
@@ -262,7 +262,9 @@ module dpa_fill (
     genvar x;
     generate
         for (x = 0; x < 2; x = x + 1) begin : g_count
-            wire [1:0] a_step;
+            wire       hold_step;
+            wire       scale_step;
+            wire       scale_ready;
             wire       b_step;
             wire [6:0] a_count_next;
             wire [9:0] b_count_next;
@@ -270,12 +272,21 @@ module dpa_fill (
             reg  [9:0] b_count;
             reg        a_full;
             reg        b_full;
+            reg        a_one_left;
+            reg        a_two_left;
 
-            assign a_step = {1'b0, hold_done & hold_buf == x} + {1'b0, pop & is_a_scale & head_buf == x};
+            assign hold_step = hold_done & hold_buf == x;
+            assign scale_step = pop & is_a_scale & head_buf == x;
             assign b_step = pop & (is_b_data | is_b_scale) & head_buf == x;
-            assign a_count_next = (a_release[x] ? 7'd0 : a_count) + {5'd0, a_step};
+            assign a_count_next = (a_release[x] ? 7'd0 : a_count) + {6'd0, hold_step} + {6'd0, scale_step};
             assign b_count_next = (b_release[x] ? 10'd0 : b_count) + {9'd0, b_step};
-            assign a_full_next[x] = (a_full & ~a_release[x]) | a_count_next == A_BEATS;
+
+            // Take the full flag of the next cycle from registers only, since the sequencer waits on it.
+            // A scale beat for a buffer that is not full always pops, whatever the release.
+            assign scale_ready = head_valid & is_a_scale & head_buf == x & ~a_full;
+            assign a_full_next[x] = (a_full & ~a_release[x])
+                                  | (a_one_left & (hold_step | scale_ready))
+                                  | (a_two_left & hold_step & scale_ready);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -283,8 +294,12 @@ module dpa_fill (
                     b_count <= 10'd0;
                     a_full <= 1'b0;
                     b_full <= 1'b0;
+                    a_one_left <= 1'b0;
+                    a_two_left <= 1'b0;
                 end else begin
                     a_count <= a_count_next;
+                    a_one_left <= a_count_next == A_BEATS - 7'd1;
+                    a_two_left <= a_count_next == A_BEATS - 7'd2;
                     b_count <= b_count_next;
                     a_full <= a_full_next[x];
                     b_full <= (b_full & ~b_release[x]) | b_count_next == B_BEATS;

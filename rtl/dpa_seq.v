@@ -58,8 +58,8 @@ module dpa_seq (
     // Seed memory port
     output reg         seed_enable,
     output reg         seed_write,
-    output reg [6:0]   seed_address,
-    output reg [63:0]  seed_write_data,
+    output     [6:0]   seed_address,
+    output     [63:0]  seed_write_data,
     input      [63:0]  seed_read_data,
 
     // Seed access from the register file
@@ -67,7 +67,7 @@ module dpa_seq (
     input              seed_request_write,
     input      [6:0]   seed_request_index,
     input      [63:0]  seed_request_data,
-    output             seed_grant,
+    output reg         seed_grant,
 
     // Last result beat of a pass taken
     input              result_done,
@@ -107,6 +107,8 @@ module dpa_seq (
     assign head_command = queue[queue_head];
     assign head_valid = queue_size != 3'd0;
 
+    // Leave the pop of this cycle out of cmd_ready, which keeps the pass start off the port's path.
+    // Drop cmd_ready in the cycle of a pattern write, so that no command is taken as a pattern changes.
     always @(posedge clk) begin
         if (!rst_n) begin
             queue_head <= 2'd0;
@@ -115,12 +117,11 @@ module dpa_seq (
         end else begin
             queue_head <= queue_head + {1'b0, pop};
             queue_size <= queue_size_next;
-            cmd_ready_q <= queue_size_next != 3'd4 & ~pattern_arm;
+            cmd_ready_q <= queue_size + {2'd0, take} != 3'd4 & ~pattern_arm;
         end
     end
 
-    // Load the free tail entry whatever cmd_valid is, so that only the count waits on it.
-    // A pattern write drops cmd_ready for its cycle, so no command can name a pattern as it changes.
+    // Load the free tail entry in every cycle. Only the count waits on cmd_valid, which arrives late.
     always @(posedge clk) begin
         if (cmd_ready_q)
             queue[queue_tail] <= cmd_data;
@@ -199,7 +200,8 @@ module dpa_seq (
     // Hold the last rotation until the previous results are out
     assign b_hold = b_slot == last_rotation & (outstanding | phase != 2'd0);
 
-    // Start on a full B buffer whose release is not pending, and an A buffer that is full or filling
+    // Start on a full B buffer whose release is not pending, and an A buffer that is full or filling.
+    // The A buffer is checked again at the first A slot, 7 cycles later.
     assign b_open = buffer_full[{1'b1, head_command[B_BUF]}] & ~(release_active & release_buf == head_command[B_BUF]);
     assign a_hopeful = buffer_full[{1'b0, head_command[A_BUF]}] | a_filling[head_command[A_BUF]];
     assign b_start = ~b_busy & head_valid & phase == 2'd0 & b_open & a_hopeful;
@@ -237,7 +239,7 @@ module dpa_seq (
             b_pass <= head_command;
     end
 
-    // Launch the B read
+    // Launch the B read, with a zero tag in idle slots
     always @(posedge clk) begin
         if (!rst_n) begin
             b_read <= 1'b0;
@@ -248,11 +250,11 @@ module dpa_seq (
             b_read_last <= 1'b0;
         end else begin
             b_read <= b_launch & b_reads;
-            b_read_buf <= b_command[B_BUF];
+            b_read_buf <= b_launch & b_command[B_BUF];
             b_read_address <= b_word;
             b_read_lane <= b_slot_now[1:0];
-            b_read_pattern <= b_command[PATTERN +: 2];
-            b_read_last <= b_last_word;
+            b_read_pattern <= b_launch ? b_command[PATTERN +: 2] : 2'd0;
+            b_read_last <= b_launch & b_last_word;
         end
     end
 
@@ -282,7 +284,7 @@ module dpa_seq (
             delay_first <= 7'd0;
         end else begin
             delay_valid <= {delay_valid[5:0], b_launch};
-            delay_first <= {delay_first[5:0], b_slot_now == 9'd0};
+            delay_first <= {delay_first[5:0], b_launch & b_slot_now == 9'd0};
         end
     end
 
@@ -335,7 +337,7 @@ module dpa_seq (
     assign pass_running = a_busy;
     assign results_waiting = outstanding;
 
-    // Launch the A read with its tag
+    // Launch the A read, with a zero tag in idle slots
     reg       first0;
     reg       last0;
     reg       load0;
@@ -358,15 +360,15 @@ module dpa_seq (
             release0 <= 1'b0;
         end else begin
             a_read <= a_launch;
-            a_read_buf <= a_command[A_BUF];
+            a_read_buf <= a_launch & a_command[A_BUF];
             a_read_address <= a_bf16 ? {a_slot_now[8:3], a_slot_now[1:0]} : a_slot_now[7:0];
-            first0 <= a_slot_now[8:2] == 7'd0;
-            last0 <= a_bf16 ? a_slot_now[8:2] == 7'd127 : a_slot_now[7:2] == 6'd63;
-            load0 <= a_slot_now[1:0] == 2'd0 & ~(a_bf16 & a_slot_now[2]);
-            half0 <= a_bf16 & a_slot_now[2];
-            bbuf0 <= a_command[B_BUF];
-            control0 <= a_command[8:4];
-            release0 <= a_final & a_command[A_RELEASE];
+            first0 <= a_launch & a_slot_now[8:2] == 7'd0;
+            last0 <= a_launch & (a_bf16 ? a_slot_now[8:2] == 7'd127 : a_slot_now[7:2] == 6'd63);
+            load0 <= a_launch & a_slot_now[1:0] == 2'd0 & ~(a_bf16 & a_slot_now[2]);
+            half0 <= a_launch & a_bf16 & a_slot_now[2];
+            bbuf0 <= a_launch & a_command[B_BUF];
+            control0 <= a_launch ? a_command[8:4] : 5'd0;
+            release0 <= a_launch & a_final & a_command[A_RELEASE];
         end
     end
 
@@ -461,48 +463,63 @@ module dpa_seq (
         a_scale <= scale1;
     end
 
-    // Seed update: read at the confirmation, add one to the registered counter, write back
+    // Seed update: read at the confirmation, add one, write back
     reg  seed_read1;
     reg  seed_read2;
     reg  seed_read3;
+    reg  seed_read4;
+    reg  seed_carry;
     wire seed_ahead;
 
     // Keep the port for a first slot on its way, so that a confirmation never meets an access
+    wire seed_launch;
+
     assign seed_ahead = |(delay_valid & delay_first);
-    assign seed_grant = seed_request & ~seed_ahead & ~seed_read1 & ~seed_read2 & ~seed_read3;
+    assign seed_launch = seed_request & ~seed_grant & ~seed_ahead & ~seed_read1 & ~seed_read2 & ~seed_read3 & ~seed_read4;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             seed_read1 <= 1'b0;
             seed_read2 <= 1'b0;
             seed_read3 <= 1'b0;
+            seed_read4 <= 1'b0;
+            seed_grant <= 1'b0;
             seed_enable <= 1'b0;
             seed_write <= 1'b0;
         end else begin
             seed_read1 <= confirm;
             seed_read2 <= seed_read1;
             seed_read3 <= seed_read2;
-            seed_enable <= confirm | seed_read3 | seed_grant;
-            seed_write <= seed_read3 | (seed_grant & seed_request_write);
+            seed_read4 <= seed_read3;
+            seed_grant <= seed_launch;
+            seed_enable <= confirm | seed_read4 | seed_launch;
+            seed_write <= seed_read4 | (seed_launch & seed_request_write);
         end
     end
 
+    // Counter of the pass being started, incremented in two halves
+    reg [6:0]  stream_address;
+    reg [63:0] counter;
+
     always @(posedge clk) begin
         if (confirm)
-            seed_address <= b_pass[STREAM +: 7];
-        else if (seed_grant)
-            seed_address <= seed_request_index;
+            stream_address <= b_pass[STREAM +: 7];
     end
 
-    // Hold the counter in the write data register for a cycle before the increment
     always @(posedge clk) begin
         if (seed_read2)
-            seed_write_data <= seed_read_data;
-        else if (seed_read3)
-            seed_write_data <= seed_write_data + 64'd1;
-        else if (seed_grant)
-            seed_write_data <= seed_request_data;
+            counter <= seed_read_data;
+        if (seed_read3)
+            counter[31:0] <= counter[31:0] + 32'd1;
+        if (seed_read3)
+            seed_carry <= &counter[31:0];
+        if (seed_read4)
+            counter[63:32] <= counter[63:32] + {31'd0, seed_carry};
     end
+
+    // Drive the register file's access straight from its held request in the cycle after the launch
+    assign seed_address = seed_grant ? seed_request_index : stream_address;
+    assign seed_write_data = seed_grant ? seed_request_data : counter;
 
     // Fold the counter for the tiles
     always @(posedge clk) begin
