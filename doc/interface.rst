@@ -40,6 +40,12 @@ reset from the first ``clk`` (or ``pclk``) edge at which its synchronized
 reset is low until the edge at which it is high again. Hold a reset low for at
 least four cycles of its clock.
 
+At power-up, assert both resets together and release ``rst_n`` no earlier
+than three ``pclk`` edges after ``presetn`` went low. The clk domain acts on
+the APB request only once the pclk domain has cleared it, so a clk domain
+released first can take an undefined request. After power-up either reset may
+be asserted alone at any time.
+
 While the clk domain is in reset, ``fill_ready``, ``cmd_ready`` and
 ``res_valid`` are low, so no fill beat or command is accepted and no result is
 offered. While the pclk domain is in reset, ``apb_pready`` is low.
@@ -107,7 +113,7 @@ Fill address map
 ~~~~~~~~~~~~~~~~
 
 ``fill_addr[11:10]`` selects the region and ``fill_addr[9]`` the buffer (0 or
-1). Bits not named below must be zero.
+1). Bits not named below are ignored. Write them as zero.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +193,12 @@ buffers if you like. A pass starts only when both of its buffers are full.
 
 The pass whose command has the release bit set for a buffer clears its flag:
 
-* An A buffer is released in the cycle of the pass's last read of it. A beat
-  for it that waits at the head of the port is written from the next cycle,
-  so an A buffer can be refilled without a gap while the other one is read.
+* An A buffer is released in the cycle of the pass's last read of it. A data
+  beat for it that waits at the head of the port is written from the next
+  cycle, so an A buffer can be refilled without a gap while the other one is
+  read. Send a data beat first after the release and the scale beats after
+  it: scale beats first delay the end of the refill by two cycles, which
+  costs the next pass eight cycles.
 * A B buffer is released 12 cycles after the pass's last read of it, once
   every lane has taken the scales of the last block. A scale beat for the
   next content therefore never changes a scale that the finishing pass still
@@ -197,7 +206,8 @@ The pass whose command has the release bit set for a buffer clears its flag:
 
 A beat addressed to a buffer that is full waits (it is neither dropped nor
 written early). Its data is written after the release, and results of the
-pass that is using the buffer are not affected.
+pass that is using the buffer are not affected. A beat sent twice counts
+twice, so the flag then rises before the buffer holds all its data.
 
 Command port
 ------------
@@ -311,8 +321,9 @@ same value. Passes return their results in command order.
 ``res_valid`` and ``res_data`` stay unchanged until the beat is taken. You may
 hold ``res_ready`` low for any time. The block then finishes the next pass up
 to its last rotation and holds it there until every result of the previous
-pass has been taken, so no result is ever overwritten or dropped. Throughput
-falls only if the stall lasts longer than about 200 cycles.
+pass has been taken, so no result is ever overwritten or dropped. The last
+rotation of a pass starts only when the previous pass has no result left to
+send, and waits in whole rotations otherwise.
 
 APB port
 --------
@@ -423,7 +434,9 @@ A pattern is in use from the cycle its first command is taken on the command
 port until the last B word of its last pass has left the network. A write to
 a pattern in use ends at once with ``apb_pslverr`` high and leaves the
 pattern unchanged, so APB never waits for a pass and a pass always uses the
-pattern as it was when its command was taken. Read ``STATUS`` bits 7:4 to see
+pattern as it was when its command was taken. In the cycle in which a pattern
+write takes effect, ``cmd_ready`` is low, so no command is taken while a
+pattern changes. Read ``STATUS`` bits 7:4 to see
 which patterns are free. Back-to-back passes may use different patterns,
 because each B word carries its pattern index through the network.
 
