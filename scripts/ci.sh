@@ -4,45 +4,65 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads="${THREADS:-4}"
-passed=0
-failed=0
-failures=""
-
-# Run one step and count it
-step() {
-  local name="$1"
-  shift
-  echo "ci: step $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "ci: step $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: step $name FAILED after $((SECONDS - start)) s"
-  fi
-}
+logs=build/ci
+mkdir -p "$logs"
 
 # Check that a sign-off run ends with an accepted verdict
 signoff_step() {
-  local log="build/ci/$1.log"
+  local log="$logs/$1.signoff.log"
   shift
-  mkdir -p build/ci
-  signoff run "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 1 "$log"
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-step model make -s model-check
-step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,mutants
-step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,mutants
-step docs make -s docs
-step tile-layout make layout-ci THREADS="$threads"
-step tile-equivalence make equiv LEVEL=dpa_tile THREADS="$threads" NETLIST=build/dpa_tile/place/dpa_tile.v
-step top-synthesis make synth LEVEL=dpa_top THREADS="$threads"
-step top-early signoff_step top-early signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v
+# Run one step with its own log, and leave its verdict beside the log
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "ci: start $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass" > "$logs/$name.verdict"
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    echo "fail" > "$logs/$name.verdict"
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $logs/$name.log:"
+    tail -n 20 "$logs/$name.log"
+  fi
+}
 
-echo "ci: failed steps:${failures:- none}"
+# Run the independent groups side by side
+# The two function checks each build the bench and draw mutants, and the layout
+# group synthesizes, places and proves the tile, then checks the top's
+# constraints. They share no build folder.
+rm -f "$logs"/*.verdict
+steps="model docs tile-function top-function tile-layout tile-equivalence top-synthesis top-early"
+(
+  step model make -s model-check
+  step docs make -s docs
+) &
+step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,mutants &
+step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,mutants &
+(
+  step tile-layout make layout-ci THREADS="$threads"
+  step tile-equivalence make equiv LEVEL=dpa_tile THREADS="$threads" NETLIST=build/dpa_tile/place/dpa_tile.v
+  step top-synthesis make synth LEVEL=dpa_top THREADS="$threads"
+  step top-early signoff_step top-early signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v
+) &
+wait
+
+# Count the verdicts; a step that left none failed
+passed=0
+failed=0
+for name in $steps; do
+  if [ "$(cat "$logs/$name.verdict" 2>/dev/null)" = "pass" ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "ci: failed step: $name"
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
