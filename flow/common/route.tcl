@@ -39,8 +39,10 @@ report_clock_tree global_route clk $corners $report_dir/tree_global_route.rpt
 report_stage_timing repaired $corners $report_dir
 
 # Check antennas on the global routes
-# The kit's technology file gives no antenna rules, so nothing is expected here.
-check_antennas -report_file $report_dir/antenna_global_route.rpt
+# The kit's technology file gives no antenna rules, so none is expected here.
+if {[check_antennas -report_file $report_dir/antenna_global_route.rpt] > 0} {
+  error "route: antenna violations on the global routes"
+}
 
 # Route in detail on the signal layers
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -48,8 +50,11 @@ detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $bottom_lay
   -verbose 1
 set violations [report_markers $report_dir/drc.rpt]
 puts "route: $violations violations left by the detailed router"
-check_antennas -report_file $report_dir/antenna.rpt
+if {[check_antennas -report_file $report_dir/antenna.rpt] > 0} {
+  error "route: antenna violations on the routed wires"
+}
 
+# Save the routed database ahead of extraction
 check_supplies 1
 save_stage $design route
 
@@ -60,3 +65,8 @@ report_clock_tree routed clk $corners $report_dir/tree.rpt
 report_stage_timing routed $corners $report_dir
 puts [format "route: figures wns_ps %.1f tns_ps %.1f hold_ps %.1f drc %d area_um2 %.1f" \
   [expr {min(0, [worst_slack -max])}] [total_negative_slack -max] [worst_slack -min] $violations [logic_area]]
+
+# Stop on violations only now, so that the database and reports are kept
+if {$violations > 0} {
+  error "route: $violations violations left, listed in $report_dir/drc.rpt"
+}

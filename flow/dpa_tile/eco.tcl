@@ -103,6 +103,8 @@ detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $bottom_lay
   -verbose 1
 set violations [report_markers $report_dir/drc.rpt]
 puts "eco: $violations violations left by the detailed router"
+
+# Save the repaired database ahead of extraction
 check_supplies 1
 save_stage $design eco
 
@@ -113,3 +115,8 @@ report_clock_tree eco clk $corners $report_dir/tree.rpt
 report_stage_timing eco $corners $report_dir
 puts [format "eco: figures wns_ps %.1f tns_ps %.1f hold_ps %.1f drc %d area_um2 %.1f" \
   [expr {min(0, [worst_slack -max])}] [total_negative_slack -max] [worst_slack -min] $violations [logic_area]]
+
+# Stop on violations only now, so that the database and reports are kept
+if {$violations > 0} {
+  error "eco: $violations violations left, listed in $report_dir/drc.rpt"
+}

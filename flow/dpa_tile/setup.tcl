@@ -4,8 +4,8 @@ set design dpa_tile
 source flow/common/setup.tcl
 
 # Keep the RVT XOR and XNOR cells out of repair
-# Their fast-corner views hold an arc that the slow ones lack, so every
-# constraint read warns once both corners are loaded.
+# Their fast-corner views hold an arc that the slow ones lack, so once both
+# corners are loaded every constraint read warns, and the flow stops on that.
 lappend dont_use_cells XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 
 # floorplan
@@ -30,7 +30,7 @@ set lockup_master DLLx1_ASAP7_75t_R
 # placement
 set place_density 0.66
 
-# clock tree
+# ports and clock tree
 set port_buffer BUFx3_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -42,8 +42,8 @@ set setup_margin 10
 set hold_margin 6
 
 # routing
-# Each layer keeps a share of its tracks for the detailed router. M4 carries
-# half of the tile's wire and keeps the smallest share, M2 the next smallest.
+# Each layer keeps a share of its tracks for the detailed router. M4, the
+# busiest layer, keeps the smallest share and M2 the next smallest.
 set signal_layers M2-M5
 set clock_layers M4-M5
 set route_adjustments {M2 0.15 M3 0.2 M4 0.1 M5 0.2}
