@@ -13,3 +13,9 @@ place-5-tile,placement,0.041,0.000,-0.011,0,-,4878.3
 place-5-top,placement,-0.448,-12.758,0.009,4849,-,6690.1
 place-6-top,placement,-0.178,-5.398,0.004,6158,-,6921.5
 place-7-top,placement,-0.091,-0.104,0.003,790,-,6623.2
+clock-1-tile,clock,-0.010,-0.028,-0.052,-,-,-
+clock-2-tile,clock,0.037,0.000,0.006,-,-,5122.6
+route-1-tile,route,0.054,0.000,0.002,35,0,5154.7
+route-2-tile,route,0.033,0.000,0.005,13,0,5165.9
+route-3-tile,route,0.037,0.000,0.006,0,0,5131.1
+eco-1-tile,eco,0.037,0.000,0.009,0,0,5160.9
