@@ -13,6 +13,16 @@ module dpa_tb;
   // Command bits that the design ignores
   localparam logic [63:0] RESERVED_BITS = 64'hffff_ffff_fffc_0000;
 
+  // Fill address bits that no region names, which the design ignores
+  function automatic logic [11:0] unnamed_bits(logic [11:0] addr);
+    case (addr[11:10])
+      2'd0: return 12'h1c0;
+      2'd1: return 12'h000;
+      2'd2: return 12'h1fe;
+      default: return 12'h1f0;
+    endcase
+  endfunction
+
   function automatic logic [11:0] pattern_addr(int p, int s);
     return 12'h100 + 12'(64 * p + 4 * s);
   endfunction
@@ -1682,6 +1692,7 @@ module dpa_tb;
             foreach (a_beats[i]) beats.push_back(a_beats[i]);
           end
           if (data_rng.below(2) == 0) shuffle(data_rng, beats);
+          if (data_rng.below(2) == 0) foreach (beats[i]) beats[i].addr |= 12'(data_rng.next()) & unnamed_bits(beats[i].addr);
           queue_beats(beats);
           b_uses_left--;
           release_b = b_uses_left == 0;
