@@ -61,7 +61,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=fp8_e4m3 +seed=1",

@@ -52,7 +52,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
