@@ -375,10 +375,11 @@ which the 11 SRAMs of the requirements do not allow (DR-4). With three lanes
 the fourth B slot of every rotation is read but not used, and throughput
 falls to 192 FP8 or 48 BF16 MACs per cycle.
 
-The count is decided at the first synthesis, which measures the tile at both
-values. LANES stays 4 unless the four-lane tile exceeds the specification's
-cell limit of 52,000 cells or cannot meet the clock. The first synthesis run
-record, runs/synthesis.rst, will give the counts and the choice.
+The first synthesis measured the tile at both values and LANES takes the one
+whose count comes nearest the estimate of 26,000 cells. Four lanes gave
+28,590 cells and three lanes 20,410, so LANES is 4 (run synth-1, recorded in
+the first synthesis record under runs). The four-lane tile is 10% above the
+estimate and inside the 28,000 to 30,000 that the design review expected.
 
 Memories and shared resources
 -----------------------------

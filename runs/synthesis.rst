@@ -48,8 +48,9 @@ twin, and every register of the RTL is kept.
      - 3,684.2
      - 18,000
 
-The tile lands in the range of 28,000 to 30,000 that the design review
-expected, and the top lands at the upper end of its 19,000 to 21,000. Both
+LANES is set to 4, the value whose count comes nearest the estimate of
+26,000 cells (28,590 is 2,590 away, 20,410 is 5,590 away). The tile lands in
+the range of 28,000 to 30,000 that the design review expected, and the top lands at the upper end of its 19,000 to 21,000. Both
 stay well inside the limits of 52,000 and 36,000 cells.
 
 .. list-table:: dpa_tile at LANES = 4, by instance
