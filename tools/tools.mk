@@ -77,4 +77,6 @@ endef
 
 # Simulation
 # The testbench's runner gets the simulator commands from the environment.
-export SIM_RUN SIM_VERILATE
+# SIM4 is the four-state run of the bench, on one thread so runs repeat.
+SIM4 := $(SIM_RUN) --threads 1 --build-threads 1
+export SIM_RUN SIM_VERILATE SIM4
