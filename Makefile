@@ -43,7 +43,7 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim equiv signoff views ci model-check docs
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim4 equiv signoff views ci model-check docs
 all: synth-all
 
 # Synthesis
@@ -78,7 +78,11 @@ $(addprefix lint-,$(LEVELS)): lint-%:
 
 # Simulation, by the testbench's own runner
 sim:
-	tb/run.sh
+	python3 tb/run.py
+
+# The same runs in the four-state simulator
+sim4:
+	python3 tb/run.py --four-state
 
 # Equivalence of a netlist with the RTL
 # NETLIST defaults to the synthesized netlist, whose stages guide the proof.
