@@ -27,7 +27,8 @@ Layout findings are covered by runs of the flow.
      - Serious
      - B goes into a staging register per lane, and every working register
        loads at the rotation boundary.
-     - fp8, bf16, with a different B column in every lane
+     - columns, with a distinct structured B column in every lane and tile,
+       and every other run with random columns
    * - DR-2
      - An A buffer needs 256 SRAM write cycles and a B buffer 528 beats.
        With A written one beat at a time and B refilled for every pass, the
@@ -62,7 +63,7 @@ Layout findings are covered by runs of the flow.
        225 x 2^20 = 1.89 x 10^9 in the window, above 2^30.
      - Minor
      - The adder tree is 32 bits wide and signed.
-     - fp8, with eight largest products of one sign
+     - fp8_e4m3, with eight largest products of one sign
    * - DR-7
      - A fill of A0 for the next job while the current job still read A0
        left word 255 unwritten after a one-cycle gap in the fill, and the
@@ -102,7 +103,7 @@ Layout findings are covered by runs of the flow.
      - A domain is in reset while its synchronized reset is asserted, and
        that signal forces every ready low. The crossing between the clocks
        is a four-phase handshake, which survives either reset alone.
-     - reset_clk, reset_pclk, each with valid held high and an access in the
+     - reset_clk, reset_apb, each with valid held high and an access in the
        first cycle after the reset
    * - DR-12
      - Sizing the area outside the tiles at 46% gave a 373 x 233 um die and a
