@@ -66,7 +66,13 @@ rows.
 The figures before routing rest on estimated wires, those after it on the
 flow's own extraction with the kit's one set of rules, which serve both
 corners. SLVT cells make up 4.7% of the 33,206 cells of the final netlist
-(taps and fillers aside). Sign-off's own extraction is in ``signoff-1``.
+(taps and fillers aside). Sign-off's own extraction is in ``signoff-2``.
+
+The flow's own stops were each seen to fail once on a bad input: the
+overflow check on the two edges of ``route-2``, the report reader on a
+missing report, and the GDS stream on a run given only the RVT cell layouts
+(111 cells without layout, exit code 1). The antenna stops cannot be made to
+fail, because the kit's technology file has no antenna rules.
 
 Still weak: the tile's shared logic sits at high density in the two gaps
 between the lane columns, which the layout picture shows as two red stripes.

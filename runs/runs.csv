@@ -19,3 +19,5 @@ route-1-tile,route,0.054,0.000,0.002,35,0,5154.7
 route-2-tile,route,0.033,0.000,0.005,13,0,5165.9
 route-3-tile,route,0.037,0.000,0.006,0,0,5131.1
 eco-1-tile,eco,0.037,0.000,0.009,0,0,5160.9
+signoff-1-tile,signoff,0.045,0.000,0.009,0,0,5160.9
+signoff-2-tile,signoff,0.045,0.000,0.009,0,0,5160.9

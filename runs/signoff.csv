@@ -1,0 +1,17 @@
+name,figure,value
+dpa_tile,bench_bf16_macs_per_cycle,64
+dpa_tile,bench_cycles,10037
+dpa_tile,bench_fp8_macs_per_cycle,256
+dpa_tile,bench_lanes_per_tile,4
+dpa_tile,cell_area_um2,5160.87
+dpa_tile,core_area_um2,8203.06
+dpa_tile,die_area_um2,8293.1
+dpa_tile,excepted_endpoints,0
+dpa_tile,exceptions,6
+dpa_tile,hold_slack_ns,0.008652
+dpa_tile,period_ns,1.176
+dpa_tile,power_mw,11.3785
+dpa_tile,setup_slack_ns,0.045204
+dpa_tile,synth_cells,28603
+dpa_tile,timed_endpoints,39555
+dpa_tile,wire_length_um,173711
