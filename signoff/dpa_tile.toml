@@ -39,4 +39,4 @@ reason = "the layout swaps every flop for its scan twin after the floorplan and 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the tile has no reset synchronizer to bypass and its clock gates open on scan_en alone, so test_mode only passes through the tile's interface, as the interface defines it"
+reason = "the tile has no reset synchronizer for test_mode to bypass and its clock gates open on scan_en alone, so no tile logic reads the port, which the interface gives every tile"
