@@ -2,7 +2,7 @@
 
 LEVELS := dpa_tile dpa_top
 LEVEL ?= dpa_tile
-THREADS ?= 4
+THREADS ?= 8
 RTL_DIR ?= rtl
 BUILD := build
 SIGNOFF_SDC_DIR := /opt/signoff
