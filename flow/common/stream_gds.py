@@ -1,7 +1,7 @@
 # GDS of a routed block
 #
 # Run by KLayout, with the variables design, def_file, gds_file, tech_file,
-# lef_files and cell_gds_files given by -rd.
+# lef_files and cell_gds_files given by -rd, and black_boxes where a block has any.
 
 import pya
 
@@ -38,8 +38,14 @@ for path in cell_gds_files.split():
 for cell in layout.each_cell():
     if cell.name in kit_cells and cell.cell_index() != top.cell_index():
         cell.clear()
+
+# Let each file replace a cell that an earlier one drew
+# A block's GDS holds its own copies of the kit cells, which would otherwise
+# be drawn twice.
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in cell_gds_files.split():
-    layout.read(path)
+    layout.read(path, merge_options)
     print(f"stream: merged {path}")
 
 # Keep only the block and what it places
@@ -47,8 +53,10 @@ stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
 
-# Stop on a placed cell that no GDS drew
-empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty())
+# Stop on a placed cell that no GDS drew, but for the named black boxes
+# The kit has no layout for its SRAMs, and they stay empty cells of their name.
+black_boxes = set(globals().get("black_boxes", "").split())
+empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name not in black_boxes)
 if empty:
     raise RuntimeError(f"stream: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
 if len(stream.top_cells()) != 1:
