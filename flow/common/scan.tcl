@@ -158,11 +158,15 @@ proc stitch_scan_chains {in_ports out_ports sync_patterns lockup_master} {
     set ordered [snake_order $members $row_pitch]
 
     # group by clock, keeping the snake order inside each group
+    # The chain ends on the clock that holds most of its flops, which times the
+    # scan outputs. A chain that ended on another clock would cross domains at
+    # its output port.
     set clocks [lsort -unique [lmap flop $ordered {lindex $flop 3}]]
     set segments {}
     foreach clock $clocks {
       lappend segments [lsearch -all -inline -index 3 $ordered $clock]
     }
+    set segments [lsort -command {apply {{first second} {expr {[llength $first] - [llength $second]}}}} $segments]
 
     # end on a flop that is not in a synchronizer
     set last_segment [lindex $segments end]
