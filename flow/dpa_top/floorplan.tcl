@@ -76,6 +76,10 @@ foreach tile $tiles {
   }
 }
 
+# Swap in scan flops
+# The swap makes new instances, so it comes before the fence takes its members.
+swap_scan_flops $scan_enable_port
+
 # Fence the network at the band's centre
 set network [group_cells [list $network_pattern]]
 set network_area [group_area $network 0]
@@ -127,9 +131,6 @@ set seed_x [snap [expr {$a_x + $a_width + $sram_channel}] $x_step]
 set seed_y [snap [expr {$band_low + ($band - $seed_height) / 2}] $sram_pitch_y]
 place_macro -macro_name [[lindex $seed_sram 0] getName] -location "$seed_x $seed_y" -orientation MY
 
-# Swap in scan flops
-swap_scan_flops $scan_enable_port
-
 # Place taps, with the rows kept clear of the SRAMs by their halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
@@ -138,7 +139,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/dpa_top/pdn.tcl
 
 # Place the clock at the southwest corner and the ports on the band's ends
-place_pin -pin_name $clock_port -layer $pin_layer -location "0 1.0" -force_to_die_boundary
+place_pin -pin_name $clock_port -layer $clock_pin_layer -location "$clock_pin_x 0" -force_to_die_boundary
 set band_span [expr {$band_low + 1}]-[expr {$band_high - 1}]
 set_io_pin_constraint -pin_names [lmap port [get_ports $west_ports] {get_name $port}] -region left:$band_span
 set_io_pin_constraint -pin_names [lmap port [get_ports $east_ports] {get_name $port}] -region right:$band_span

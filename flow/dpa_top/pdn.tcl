@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name band -voltage_domains CORE -pins M9
 add_pdn_stripe -grid band -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid band -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid band -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid band -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.7
 add_pdn_stripe -grid band -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid band -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid band -layers {M1 M2}

@@ -3,14 +3,32 @@
 set design dpa_top
 source flow/common/setup.tcl
 
-# Read the SRAMs and the tile's abstract
+# Keep the RVT XOR and XNOR cells out of repair
+# Their fast-corner views hold an arc that the slow ones lack, so every
+# constraint read warns once both corners are loaded.
+lappend dont_use_cells XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
+# Read the SRAMs and the routed tile's views
+# The SRAM views are typical only, so every corner reads the same file.
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set tile_views build/dpa_tile/views
 foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
-  read_liberty $platform/lib/NLDM/$master.lib
 }
-read_lef build/dpa_tile/abstract/dpa_tile.lef
-read_liberty build/dpa_tile/abstract/dpa_tile_$corner.lib
+read_lef $tile_views/dpa_tile.lef
+foreach lib_corner $corners {
+  set scope [expr {[info exists ::env(CORNERS)] ? [list -corner $lib_corner] : {}}]
+  foreach master $sram_masters {
+    read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+  }
+  read_liberty {*}$scope $tile_views/dpa_tile_$lib_corner.lib
+}
+
+# Keep the tied tile_id pins from failing every constraint read
+# The timer warns that a tile's model cannot see what its tied pins hold
+# constant inside it. The pins are tied on purpose, and the flat timing of the
+# block sees through them.
+suppress_message STA 3793
 
 # floorplan
 set site asap7sc7p5t
@@ -28,8 +46,10 @@ set sram_halo 2.0
 set sram_channel 6.48
 set west_logic_width 30.24
 set network_pattern {u_bnet[./]*}
-set network_density 0.45
+set network_density 0.40
 set clock_port clk
+set clock_pin_layer M7
+set clock_pin_x 1.04
 set west_ports {rst_n pclk presetn fill_* cmd_* apb_p* scan_en test_mode scan_in*}
 set east_ports {res_* scan_out*}
 set pin_layer M4
@@ -43,9 +63,34 @@ set scan_enable_port scan_en
 set sync_patterns {*sync[./]first*}
 set lockup_master DLLx1_ASAP7_75t_R
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # placement
 set place_density 0.6
+
+# clock tree
+# Tile pins get the same repeater that the tile's constraints assume as their
+# driver and load.
+set port_buffer BUFx4_ASAP7_75t_L
+set tile_pin_buffer BUFx4_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layers {M4 M5 M6 M7}
+set tile_root_buffer BUFx16f_ASAP7_75t_L
+set tile_clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_diameter 25
+set clock_max_skew 50
+set sram_clock_pin clk
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set balance_corner SS
+set balance_step 25
+set balance_limit 12
+
+# repair after the tree and after routing, in ps
+set setup_margin 10
+set hold_margin 6
+
+# routing and fill
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustments {M2 0 M3 0.05 M4 0 M5 0.05 M6 0 M7 0.05}
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
