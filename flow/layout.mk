@@ -6,22 +6,21 @@ LAYOUT_STAGES := floorplan global_place place clock route eco final
 include flow/dpa_tile/config.mk
 PICTURE_WIDTH ?= 800
 layout_macro_lefs := $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef) \
-	$(BUILD)/dpa_tile/abstract/dpa_tile.lef
+	$(BUILD)/dpa_tile/views/dpa_tile.lef
 
 # Keys
 # A level's placement is redone when its netlist, constraints or scripts
 # change. Each stage after placement adds its own scripts to the key of the
 # stage before it, so that a change there redoes that stage and the later ones
-# only. The top also follows the tile's abstract.
+# only. The top also follows the routed tile's views.
 late_scripts := flow/common/figures.tcl flow/common/route.tcl flow/common/finish.tcl flow/common/views.tcl \
-	flow/common/stream_gds.py $(foreach level,$(LEVELS),flow/$(level)/clock.tcl flow/$(level)/eco.tcl)
+	flow/common/stream_gds.py flow/dpa_top/tree_figures.tcl \
+	$(foreach level,$(LEVELS),flow/$(level)/clock.tcl flow/$(level)/eco.tcl)
 layout_inputs = $(filter-out $(late_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl)) \
 	$(wildcard constraints/$(1).sdc constraints/$(1).func.sdc) flow/layout.mk $(TOOLS_DIR)/tools.mk
 dpa_tile_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_tile),$(dpa_tile_SYNTH_KEY) $(LAYOUT_THREADS))
 dpa_tile_abstract_KEY := $(call content_key,flow/common/views.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY) \
 	$(dpa_tile_VIEW_CORNERS))
-dpa_top_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_top),$(dpa_top_SYNTH_KEY) $(dpa_tile_abstract_KEY) \
-	$(LAYOUT_THREADS))
 dpa_tile_clock_KEY := $(call content_key,flow/dpa_tile/clock.tcl flow/common/figures.tcl,$(dpa_tile_LAYOUT_KEY) \
 	$(dpa_tile_REPAIR_CORNERS))
 dpa_tile_route_KEY := $(call content_key,flow/common/route.tcl,$(dpa_tile_clock_KEY))
@@ -29,6 +28,8 @@ dpa_tile_eco_KEY := $(call content_key,flow/dpa_tile/eco.tcl,$(dpa_tile_route_KE
 dpa_tile_final_KEY := $(call content_key,flow/common/finish.tcl flow/common/stream_gds.py,$(dpa_tile_eco_KEY))
 dpa_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(dpa_tile_final_KEY) \
 	$(dpa_tile_VIEW_CORNERS))
+dpa_top_LAYOUT_KEY := $(call content_key,$(call layout_inputs,dpa_top),$(dpa_top_SYNTH_KEY) $(dpa_tile_views_KEY) \
+	$(LAYOUT_THREADS))
 layout_stamp = $(BUILD)/$(1)/$(2)/done-$($(1)_LAYOUT_KEY)
 stage_stamp = $(BUILD)/$(1)/$(2)/done-$($(1)_$(2)_KEY)
 
@@ -57,7 +58,7 @@ $(call layout_stamp,$(1),place): $(call layout_stamp,$(1),global_place)
 	touch $$@
 endef
 $(eval $(call layout_rules,dpa_tile))
-$(eval $(call layout_rules,dpa_top,$(call stage_stamp,dpa_tile,abstract)))
+$(eval $(call layout_rules,dpa_top,$(call stage_stamp,dpa_tile,views)))
 
 # $(call view_step,LEVEL,STAGE,FOLDER,VIEW,CORNER)
 view_step = DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=constraints/$(1).func.sdc \
@@ -161,3 +162,6 @@ picture: $(call layout_stamp,$(LEVEL),place)
 layout-ci: $(call layout_stamp,dpa_tile,place)
 	$(call check_floorplan,dpa_tile)
 	signoff run signoff/dpa_tile.toml --early $(BUILD)/dpa_tile/place/dpa_tile.def
+
+# The top's stages after placement
+include flow/dpa_top/config.mk
