@@ -83,7 +83,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "dpa_tile"
   ],
   "platform": "asap7",
   "flow": {
