@@ -62,5 +62,10 @@ if empty:
 if len(stream.top_cells()) != 1:
     raise RuntimeError("stream: the layout has more than one top cell")
 
-stream.write(gds_file)
+# Write without dates, so that the same layout streams to the same bytes
+# Sign-off ties a block's run to its GDS by content, and a rebuilt block with
+# unchanged layout then keeps its run.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)
 print(f"stream: wrote {gds_file}, {stream.cells()} cells")
