@@ -21,3 +21,14 @@ route-3-tile,route,0.037,0.000,0.006,0,0,5131.1
 eco-1-tile,eco,0.037,0.000,0.009,0,0,5160.9
 signoff-1-tile,signoff,0.045,0.000,0.009,0,0,5160.9
 signoff-2-tile,signoff,0.045,0.000,0.009,0,0,5160.9
+place-8-top,placement,0.032,0.000,0.026,195,-,5959.1
+place-9-top,placement,0.050,0.000,0.016,0,-,5748.4
+clock-1-top,clock,0.061,0.000,0.007,-,-,5709.8
+route-1-top,route,-,-,-,13,-,-
+route-2-top,route,-,-,-,16,-,-
+route-3-top,route,-,-,-,1,-,-
+route-4-top,route,0.070,0.000,-0.006,0,0,6993.5
+eco-1-top,eco,0.068,0.000,0.006,0,0,7026.7
+place-10-top,placement,0.072,0.000,0.040,0,-,5762.5
+clock-2-top,clock,0.117,0.000,0.006,-,-,5588.7
+route-5-top,route,0.119,0.000,0.001,0,0,6979.8

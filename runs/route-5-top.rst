@@ -1,0 +1,58 @@
+Routing of the top
+==================
+
+The routing stage runs a global route, repairs at SS and FF, routes globally
+again and then in detail on M2 to M7. Each global route must end without
+overflow. Runs ``route-1-top`` to ``route-3-top`` stopped there, on the
+placement of ``place-9-top`` and its variants, with a handful of gcell edges
+over capacity, all in one column at the network's east side (x 246 to 252 um)
+where the network's outputs and the east B SRAMs' read data meet the wires
+that cross the band::
+
+    route-1-top  global route: 13 gcell edges over capacity    (tile's layer shares, fence at 45%)
+    route-2-top  global route: 16 gcell edges over capacity    (fence at 40%)
+    route-3-top  global route: 1 gcell edges over capacity     (after repair; M2, M4, M6 at full capacity)
+
+The top's layers are far from full (10% used overall). The shares that the
+tile keeps back on each layer for the detailed router cost the top its few
+crowded gcells, so the top keeps none on its horizontal layers M2, M4 and M6
+and 5% on M3, M5 and M7. The band's M5 straps were moved by half a pitch and
+the fence lowered to 40% on the way. Wider SRAM channels (8.64 um), a fence at
+35%, a placement density of 50% and partial blockages in the SRAM channels
+were each tried and made the overflow or the clock skew worse, and none is
+kept.
+
+``route-4-top`` then routed the ``place-9-top`` netlist with no overflow and
+no violation, and its ECO stage repaired a hold miss of 5.7 ps at FF to
+5.6 ps of slack. ``route-5-top`` is the flow from synthesis on the current
+RTL, built by ``make top-views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - Violations
+   * - Global route, before repair
+     - -2.1
+     - -11.6
+     - 0
+     -
+   * - Global route, after repair
+     - 75.3
+     - 0.1
+     - 0
+     -
+   * - Routed and extracted
+     - 118.6
+     - 1.0
+     -
+     - 0
+
+The detailed route took 142 s on eight threads and left 901,105 um of signal
+wire. Nothing missed after extraction, so the ECO stage kept the routed
+database, and the final stage filled the rows and merged the tile's GDS. The
+hold slack of 1.0 ps at FF is thin, since the repair aims for 6 ps but the
+extracted wires take most of it back. Sign-off's own extraction gave 1.2 ps.
