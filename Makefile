@@ -98,9 +98,15 @@ include $(wildcard flow/layout.mk)
 include scripts/checks.mk
 
 # Sign-off, every level in order
-signoff:
-	signoff run signoff/dpa_tile.toml
-	signoff run signoff/dpa_top.toml
+# Both layouts are rebuilt from this checkout first, ECOs included. Every
+# level and the project's own checks run even when one fails, and the target
+# fails if any did.
+signoff: tile-views top-views
+	status=0; \
+	signoff run signoff/dpa_tile.toml || status=1; \
+	signoff run signoff/dpa_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # Reference model self-check
 model-check:
@@ -118,6 +124,5 @@ ci:
 	scripts/ci.sh
 
 # Hand-off views
-views:
-	@echo "views: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet" >&2
-	@exit 1
+views: tile-views top-views
+	@echo "hand-off views: $(BUILD)/dpa_tile/views and $(BUILD)/dpa_top/views"
