@@ -43,8 +43,8 @@ steps="model docs tile-function top-function tile-layout tile-equivalence top-sy
   step model make -s model-check
   step docs make -s docs
 ) &
-step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,mutants &
-step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,mutants &
+step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants &
+step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,coverage,mutants &
 (
   step tile-layout make layout-ci THREADS="$threads"
   step tile-equivalence make equiv LEVEL=dpa_tile THREADS="$threads" NETLIST=build/dpa_tile/place/dpa_tile.v
