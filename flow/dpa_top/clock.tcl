@@ -181,13 +181,14 @@ foreach macro [concat $tiles $srams] {
 
 # Build the register trees of clk and pclk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
+  -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# Give each SRAM a copy of the nearest ungated leaf buffer
-# The copy hangs on the same branch as that buffer and stands beside the SRAM's
-# clock pin, so that the SRAM is clocked with the registers around it. Put on
-# the leaf net itself, the SRAM's long stub made its clock the latest of all.
+# Give each SRAM a buffer beside its clock pin, fed like the nearest ungated leaf
+# The buffer hangs on the same branch as that leaf's buffer, so that the SRAM
+# is clocked with the registers around it. Put on the leaf net itself, the
+# SRAM's long stub made its clock the latest of all. The SRAM's clock pin
+# takes 25 fF, so the buffer is larger than a leaf's.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -219,7 +220,7 @@ foreach sram $srams {
     error "clock: no ungated leaf of $clock_port for [$sram getName]"
   }
   set leaf_buffer [driver_of $best]
-  set master [$leaf_buffer getMaster]
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
   set name [string map {. _} [lindex [split [$sram getName] .] 0]]
   set copy_net [new_clock_buffer $master clkbuf_$name [input_net $leaf_buffer] clknet_$name]
   set copy [driver_of $copy_net]
@@ -231,8 +232,8 @@ foreach sram $srams {
   } else {
     $copy setLocation [expr {[$sram_box xMax] + $halo}] $y
   }
-  puts [format "clock: %s gets a copy of %s (%s) beside its clock pin" [$sram getName] [$leaf_buffer getName] \
-    [$master getName]]
+  puts [format "clock: %s gets a %s beside its clock pin, on the branch of %s" [$sram getName] [$master getName] \
+    [$leaf_buffer getName]]
 }
 
 # Build the tiles' branch from its own root at the band's entry

@@ -18,13 +18,15 @@ report_stage_timing routed $corners $report_dir
 report_block_clock routed $corners $report_dir/block_routed.rpt
 
 # List what the routed timing misses
+# Hold counts as missed below the repair's margin, since sign-off extracts the
+# wires afresh and a few ps can go either way.
 set misses {}
 foreach corner $corners {
   if {[worst_slack -max -corner $corner] < 0} {
     lappend misses "setup at $corner"
   }
-  if {[worst_slack -min -corner $corner] < 0} {
-    lappend misses "hold at $corner"
+  if {[worst_slack -min -corner $corner] < $hold_margin} {
+    lappend misses "hold margin at $corner"
   }
 }
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {

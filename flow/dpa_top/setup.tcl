@@ -77,8 +77,8 @@ set clock_wire_layers {M4 M5 M6 M7}
 set tile_root_buffer BUFx16f_ASAP7_75t_L
 set tile_clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_diameter 25
-set clock_max_skew 50
 set sram_clock_pin clk
+set sram_clock_buffer BUFx12_ASAP7_75t_L
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set balance_corner SS
@@ -90,7 +90,10 @@ set setup_margin 10
 set hold_margin 6
 
 # routing and fill
+# The global route keeps no tracks back for the detailed router. The top uses
+# a tenth of its tracks, and any share held back overflowed the few gcells at
+# the network's east side, where the detailed router still found room.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_adjustments {M2 0 M3 0.05 M4 0 M5 0.05 M6 0 M7 0.05}
+set route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
