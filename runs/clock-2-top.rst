@@ -22,13 +22,15 @@ the network's 44 pattern gates (RVT ICGx1, 32 registers each) came up to
     clock tree: repaired clk at SS, u_tile6 insertion 450.1 to 494.1 ps, skew 44.0 ps, pin 279.7 ps
     clock tree: repaired clk at SS, u_tile3 insertion 495.5 to 539.5 ps, skew 44.0 ps, pin 324.2 ps
 
-Run ``clock-2-top`` builds the tree in three steps, which the flow keeps:
+Runs ``clock-2-top`` and ``clock-3-top`` build the tree in three steps, which the flow keeps:
 
 1. Every clock gate becomes an LVT ICGx4, and the register tree is built with
    the tiles and SRAMs off the net. The pattern registers then come within
    the rest, and the top's own skew falls from 94 to 57 ps.
-2. Each SRAM gets a copy of its nearest ungated leaf buffer, on the same
-   branch, beside its clock pin.
+2. Each SRAM gets a buffer beside its clock pin, on the branch of its nearest
+   ungated leaf. A copy of the leaf's own buffer (often a BUFx4) took 81 ps
+   into the SRAM's 25 fF clock pin and made the SRAMs the block's latest
+   sinks, so run ``clock-3-top`` uses a BUFx12 there.
 3. The tiles get a branch of their own from a BUFx16f at the band's west
    entry, built of BUFx12 to BUFx24. The eight pins then arrive within 3 ps
    of each other, and buffers go in front of the register tree's root until
@@ -66,9 +68,19 @@ each tile's clock pin is at the middle of its band-facing edge.
      - 408.6 to 494.8
      - 86.2 / 48.9
      - 118.6 / 1.0
+   * - clock-3-top, after repair (SRAM clocks on BUFx12)
+     - 297 to 301
+     - 450.6 to 527.1
+     - 76.5 / 54.4
+     - 79.4 / 6.1
+   * - eco-2-top, routed, repaired and extracted
+     - 253.4 to 257.2
+     - 401.7 to 475.4
+     - 73.7 / 54.8
+     - 119.2 / 6.7
 
-Each tile at the routed stage, SS and FF (insertion of its registers, and the
-arrival at its pin):
+Each tile in the final layout (``eco-2-top``), SS and FF, with the insertion
+of its registers and the arrival at its pin:
 
 .. list-table::
    :header-rows: 1
@@ -79,54 +91,55 @@ arrival at its pin):
      - Registers FF (ps)
      - Pin FF (ps)
    * - u_tile0
-     - 410.5 to 454.6
-     - 245.5
-     - 256.5 to 279.1
-     - 158.2
+     - 418.9 to 463.0
+     - 253.9
+     - 264.0 to 286.6
+     - 165.7
    * - u_tile1
-     - 414.2 to 458.2
-     - 248.9
-     - 259.3 to 281.9
-     - 160.8
+     - 422.5 to 466.5
+     - 257.2
+     - 266.6 to 289.2
+     - 168.2
    * - u_tile2
-     - 409.4 to 453.4
-     - 244.3
-     - 259.3 to 282.0
-     - 161.0
+     - 418.6 to 462.7
+     - 253.4
+     - 267.8 to 290.5
+     - 169.4
    * - u_tile3 (northeast)
-     - 409.4 to 453.5
-     - 244.4
-     - 260.0 to 282.7
-     - 161.7
+     - 418.6 to 462.6
+     - 253.5
+     - 268.4 to 291.0
+     - 170.1
    * - u_tile4
-     - 410.1 to 454.1
-     - 245.1
-     - 256.0 to 278.7
-     - 157.8
+     - 418.4 to 462.5
+     - 253.4
+     - 263.5 to 286.1
+     - 165.3
    * - u_tile5
-     - 413.9 to 457.9
-     - 248.6
-     - 259.0 to 281.6
-     - 160.5
+     - 422.5 to 466.5
+     - 257.2
+     - 266.6 to 289.2
+     - 168.2
    * - u_tile6
-     - 409.4 to 453.4
-     - 244.3
-     - 259.3 to 282.0
-     - 161.0
+     - 418.7 to 462.7
+     - 253.5
+     - 267.9 to 290.5
+     - 169.5
    * - u_tile7
-     - 409.8 to 453.9
-     - 244.6
-     - 260.3 to 282.9
-     - 161.9
-   * - top's own registers
-     - 408.6 to 494.8
+     - 419.0 to 463.0
+     - 253.8
+     - 268.7 to 291.3
+     - 170.3
+   * - top's own registers and SRAMs
+     - 401.7 to 475.4
      -
-     - 239.2 to 288.0
+     - 238.4 to 293.2
      -
 
 The tile's own skew reads 44 ps here because its view's two tables carry the
 5% derates, against 32 ps in the tile's own report. The block's skew is now
-the spread of the top's own registers, which grew from 57 to 86 ps with the
-new netlist and leaves 14 ps of the 100 ps limit at SS. The pclk tree has 83
+the spread of the top's own registers, 73.7 ps at SS and 54.8 ps at FF, which
+leaves 26 ps of the 100 ps limit. The latest sink is 475 ps from the pin, 125 ps
+inside the 600 ps limit. The pclk tree has 83
 registers at the west end and a spread of 3 ps. The flat timing of the whole
 block, which measures these figures on the extracted tiles, was not run yet.

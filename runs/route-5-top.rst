@@ -53,6 +53,34 @@ RTL, built by ``make top-views``:
 
 The detailed route took 142 s on eight threads and left 901,105 um of signal
 wire. Nothing missed after extraction, so the ECO stage kept the routed
-database, and the final stage filled the rows and merged the tile's GDS. The
-hold slack of 1.0 ps at FF is thin, since the repair aims for 6 ps but the
-extracted wires take most of it back. Sign-off's own extraction gave 1.2 ps.
+database. The hold slack of 1.0 ps at FF was thin, since the repair aims for
+6 ps and the extracted wires take most of it back; sign-off's own extraction
+gave 1.2 ps.
+
+``route-6-top`` follows ``clock-3-top``. Its first global route overflowed
+again at the network's east side (3 gcell edges on M3 and M7, with 5% held
+back on the vertical layers), so the top now holds no track back on any
+layer. The ECO stage now repairs hold below the 6 ps margin, not only below
+zero, and ``eco-2-top`` is the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Violations
+     - Cell area (um2)
+   * - route-6-top, routed and extracted
+     - 124.2
+     - 0.0
+     - 0
+     - 7,217.4
+   * - eco-2-top, 612 nets routed again
+     - 119.2
+     - 6.7
+     - 0
+     - 7,239.4
+
+The detailed route took 322 s, the ECO's 58 s, and 929,949 um of signal wire
+stand in the final layout.

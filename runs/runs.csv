@@ -32,3 +32,6 @@ eco-1-top,eco,0.068,0.000,0.006,0,0,7026.7
 place-10-top,placement,0.072,0.000,0.040,0,-,5762.5
 clock-2-top,clock,0.117,0.000,0.006,-,-,5588.7
 route-5-top,route,0.119,0.000,0.001,0,0,6979.8
+clock-3-top,clock,0.079,0.000,0.006,-,-,5830.8
+route-6-top,route,0.124,0.000,0.000,0,0,7217.4
+eco-2-top,eco,0.119,0.000,0.007,0,0,7239.4
