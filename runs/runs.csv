@@ -35,3 +35,4 @@ route-5-top,route,0.119,0.000,0.001,0,0,6979.8
 clock-3-top,clock,0.079,0.000,0.006,-,-,5830.8
 route-6-top,route,0.124,0.000,0.000,0,0,7217.4
 eco-2-top,eco,0.119,0.000,0.007,0,0,7239.4
+place-6-tile,placement,0.062,0.000,-0.008,0,-,4883.8
