@@ -117,20 +117,20 @@ reason = "the response is written before the acknowledge rises and held while it
 # Written by flow/dpa_top/bump_points.py from the final DEF at a 60 um pitch.
 [power]
 sources.VDD = [
-  ["M9", 28.8, 30.0], ["M9", 93.6, 30.0], ["M9", 158.4, 30.0], ["M9", 201.6, 30.0], ["M9", 266.4, 30.0],
-  ["M9", 331.2, 30.0], ["M9", 396.0, 30.0], ["M9", 439.2, 30.0], ["M9", 28.8, 90.0], ["M9", 93.6, 90.0],
-  ["M9", 158.4, 90.0], ["M9", 201.6, 90.0], ["M9", 266.4, 90.0], ["M9", 331.2, 90.0], ["M9", 396.0, 90.0],
-  ["M9", 439.2, 90.0], ["M9", 28.8, 150.0], ["M9", 93.6, 150.0], ["M9", 158.4, 150.0], ["M9", 201.6, 150.0],
-  ["M9", 266.4, 150.0], ["M9", 331.2, 150.0], ["M9", 396.0, 150.0], ["M9", 439.2, 150.0], ["M9", 28.8, 210.0],
-  ["M9", 93.6, 210.0], ["M9", 158.4, 210.0], ["M9", 201.6, 210.0], ["M9", 266.4, 210.0], ["M9", 331.2, 210.0],
-  ["M9", 396.0, 210.0], ["M9", 439.2, 210.0], ["M9", 28.8, 270.0], ["M9", 93.6, 270.0], ["M9", 158.4, 270.0],
-  ["M9", 201.6, 270.0], ["M9", 266.4, 270.0], ["M9", 331.2, 270.0], ["M9", 396.0, 270.0], ["M9", 439.2, 270.0],
+  ["M9", 27.2, 30.0], ["M9", 92.0, 30.0], ["M9", 149.6, 30.0], ["M9", 207.2, 30.0], ["M9", 272.0, 30.0],
+  ["M9", 329.6, 30.0], ["M9", 387.2, 30.0], ["M9", 452.0, 30.0], ["M9", 27.2, 90.0], ["M9", 92.0, 90.0],
+  ["M9", 149.6, 90.0], ["M9", 207.2, 90.0], ["M9", 272.0, 90.0], ["M9", 329.6, 90.0], ["M9", 387.2, 90.0],
+  ["M9", 452.0, 90.0], ["M9", 27.2, 150.0], ["M9", 92.0, 150.0], ["M9", 149.6, 150.0], ["M9", 207.2, 150.0],
+  ["M9", 272.0, 150.0], ["M9", 329.6, 150.0], ["M9", 387.2, 150.0], ["M9", 452.0, 150.0], ["M9", 27.2, 210.0],
+  ["M9", 92.0, 210.0], ["M9", 149.6, 210.0], ["M9", 207.2, 210.0], ["M9", 272.0, 210.0], ["M9", 329.6, 210.0],
+  ["M9", 387.2, 210.0], ["M9", 452.0, 210.0], ["M9", 27.2, 270.0], ["M9", 92.0, 270.0], ["M9", 149.6, 270.0],
+  ["M9", 207.2, 270.0], ["M9", 272.0, 270.0], ["M9", 329.6, 270.0], ["M9", 387.2, 270.0], ["M9", 452.0, 270.0],
 ]
 sources.VSS = [
-  ["M9", 68.8, 60.0], ["M9", 112.0, 60.0], ["M9", 176.8, 60.0], ["M9", 241.6, 60.0], ["M9", 306.4, 60.0],
-  ["M9", 349.6, 60.0], ["M9", 414.4, 60.0], ["M9", 68.8, 120.0], ["M9", 112.0, 120.0], ["M9", 176.8, 120.0],
-  ["M9", 241.6, 120.0], ["M9", 306.4, 120.0], ["M9", 349.6, 120.0], ["M9", 414.4, 120.0], ["M9", 68.8, 180.0],
-  ["M9", 112.0, 180.0], ["M9", 176.8, 180.0], ["M9", 241.6, 180.0], ["M9", 306.4, 180.0], ["M9", 349.6, 180.0],
-  ["M9", 414.4, 180.0], ["M9", 68.8, 240.0], ["M9", 112.0, 240.0], ["M9", 176.8, 240.0], ["M9", 241.6, 240.0],
-  ["M9", 306.4, 240.0], ["M9", 349.6, 240.0], ["M9", 414.4, 240.0],
+  ["M9", 59.6, 60.0], ["M9", 117.2, 60.0], ["M9", 182.0, 60.0], ["M9", 239.6, 60.0], ["M9", 297.2, 60.0],
+  ["M9", 362.0, 60.0], ["M9", 419.6, 60.0], ["M9", 59.6, 120.0], ["M9", 117.2, 120.0], ["M9", 182.0, 120.0],
+  ["M9", 239.6, 120.0], ["M9", 297.2, 120.0], ["M9", 362.0, 120.0], ["M9", 419.6, 120.0], ["M9", 59.6, 180.0],
+  ["M9", 117.2, 180.0], ["M9", 182.0, 180.0], ["M9", 239.6, 180.0], ["M9", 297.2, 180.0], ["M9", 362.0, 180.0],
+  ["M9", 419.6, 180.0], ["M9", 59.6, 240.0], ["M9", 117.2, 240.0], ["M9", 182.0, 240.0], ["M9", 239.6, 240.0],
+  ["M9", 297.2, 240.0], ["M9", 362.0, 240.0], ["M9", 419.6, 240.0],
 ]
