@@ -22,22 +22,6 @@ switch -- $::env(VIEW) {
       odb::dbObstruction_create $block [$tech findRoutingLayer $level] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-
-    # State the macro's origin
-    # The abstract leaves it out, and a DEF reader then places a flipped copy of
-    # the block by its origin alone: the GDS of the top had its north tiles
-    # mirrored down over the band.
-    set channel [open $view_dir/$design.lef]
-    set text [read $channel]
-    close $channel
-    if {![regexp {ORIGIN} $text]} {
-      if {![regsub {(\n  CLASS [^\n]*\n)} $text "\\1  ORIGIN 0 0 ;\n" text]} {
-        error "views: no CLASS line in $view_dir/$design.lef"
-      }
-      set channel [open $view_dir/$design.lef w]
-      puts -nonewline $channel $text
-      close $channel
-    }
     puts "views: wrote $view_dir/$design.lef from $stage"
   }
   netlist {
