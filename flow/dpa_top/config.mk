@@ -28,9 +28,12 @@ $(call stage_stamp,dpa_top,eco): $(call stage_stamp,dpa_top,route)
 	touch $@
 
 # Final database and GDS, with the tile's own GDS merged in
-# The SRAMs have no layout in the kit and stay as their abstracts.
+# The SRAMs have no layout in the kit and stay as empty cells. KLayout reads a
+# relative LEF path from the DEF's folder, so the tile's LEF is named in full:
+# not found, it became an empty macro, and each flipped tile was streamed over
+# the band.
 top_stream_lefs = $(stream_lefs) $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef \
-	fakeram7_128x64.lef) $(tile_views)/dpa_tile.lef
+	fakeram7_128x64.lef) $(abspath $(tile_views)/dpa_tile.lef)
 $(call stage_stamp,dpa_top,final): $(call stage_stamp,dpa_top,eco) $(call stage_stamp,dpa_tile,views)
 	$(call layout_step,dpa_top,final,flow/common/finish.tcl,CORNERS='$(dpa_top_REPAIR_CORNERS)')
 	klayout -zz -rd design=dpa_top -rd def_file=$(BUILD)/dpa_top/final/dpa_top.def \
