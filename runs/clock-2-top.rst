@@ -78,8 +78,13 @@ each tile's clock pin is at the middle of its band-facing edge.
      - 401.7 to 475.4
      - 73.7 / 54.8
      - 119.2 / 6.7
+   * - eco-3-top, on the denser power mesh (final)
+     - 249.3 to 254.5
+     - 411.5 to 482.6
+     - 71.1 / 51.3
+     - 24.3 / 5.8
 
-Each tile in the final layout (``eco-2-top``), SS and FF, with the insertion
+Each tile in the final layout (``eco-3-top``), SS and FF, with the insertion
 of its registers and the arrival at its pin:
 
 .. list-table::
@@ -91,55 +96,55 @@ of its registers and the arrival at its pin:
      - Registers FF (ps)
      - Pin FF (ps)
    * - u_tile0
-     - 418.9 to 463.0
-     - 253.9
-     - 264.0 to 286.6
-     - 165.7
+     - 416.5 to 460.6
+     - 251.5
+     - 260.0 to 282.6
+     - 161.7
    * - u_tile1
-     - 422.5 to 466.5
-     - 257.2
-     - 266.6 to 289.2
-     - 168.2
+     - 419.8 to 463.8
+     - 254.5
+     - 262.3 to 285.0
+     - 163.9
    * - u_tile2
-     - 418.6 to 462.7
-     - 253.4
-     - 267.8 to 290.5
-     - 169.4
+     - 414.8 to 458.9
+     - 249.6
+     - 262.6 to 285.2
+     - 164.2
    * - u_tile3 (northeast)
-     - 418.6 to 462.6
-     - 253.5
-     - 268.4 to 291.0
-     - 170.1
+     - 414.4 to 458.5
+     - 249.3
+     - 262.9 to 285.6
+     - 164.6
    * - u_tile4
-     - 418.4 to 462.5
-     - 253.4
-     - 263.5 to 286.1
-     - 165.3
+     - 416.0 to 460.0
+     - 250.8
+     - 259.4 to 282.1
+     - 161.1
    * - u_tile5
-     - 422.5 to 466.5
-     - 257.2
-     - 266.6 to 289.2
-     - 168.2
+     - 419.8 to 463.8
+     - 254.4
+     - 262.3 to 285.0
+     - 163.8
    * - u_tile6
-     - 418.7 to 462.7
-     - 253.5
-     - 267.9 to 290.5
-     - 169.5
+     - 414.8 to 458.9
+     - 249.6
+     - 262.5 to 285.2
+     - 164.1
    * - u_tile7
-     - 419.0 to 463.0
-     - 253.8
-     - 268.7 to 291.3
-     - 170.3
+     - 414.7 to 458.7
+     - 249.5
+     - 263.1 to 285.8
+     - 164.8
    * - top's own registers and SRAMs
-     - 401.7 to 475.4
+     - 411.5 to 482.6
      -
-     - 238.4 to 293.2
+     - 242.5 to 293.8
      -
 
 The tile's own skew reads 44 ps here because its view's two tables carry the
 5% derates, against 32 ps in the tile's own report. The block's skew is now
-the spread of the top's own registers, 73.7 ps at SS and 54.8 ps at FF, which
-leaves 26 ps of the 100 ps limit. The latest sink is 475 ps from the pin, 125 ps
-inside the 600 ps limit. The pclk tree has 83
+the spread of the top's own registers, 71.1 ps at SS and 51.3 ps at FF, which
+leaves 29 ps of the 100 ps limit. The latest sink is 483 ps from the pin,
+117 ps inside the 600 ps limit. The pclk tree has 83
 registers at the west end and a spread of 3 ps. The flat timing of the whole
 block, which measures these figures on the extracted tiles, was not run yet.

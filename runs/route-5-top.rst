@@ -83,4 +83,38 @@ zero, and ``eco-2-top`` is the final layout:
      - 7,239.4
 
 The detailed route took 322 s, the ECO's 58 s, and 929,949 um of signal wire
-stand in the final layout.
+stand in that layout.
+
+The denser power mesh of ``signoff-1-top`` came next. Its first try,
+``route-7-top``, left 39 violations on M5 at the north band edge, where M8
+stacks stood beside the north tiles' pins. With the M8 pitch fitted to the
+band (``route-8-top``) the router ended clean, and ``eco-3-top`` is the final
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Violations
+     - Cell area (um2)
+   * - route-7-top, routed
+     - not timed
+     - not timed
+     - 39
+     - 7,173.9
+   * - route-8-top, routed and extracted
+     - 127.0
+     - 3.7
+     - 0
+     - 7,226.2
+   * - eco-3-top, 919 nets routed again
+     - 24.3
+     - 5.8
+     - 0
+     - 7,256.1
+
+The ECO's new wires took the setup slack of one chain output from 127 ps to
+24 ps: ``u_tile0/scan_out[1]`` reaches ``scan_out[1]`` on the east edge across
+the whole die from the northwest tile. It still meets the clock.

@@ -36,3 +36,6 @@ clock-3-top,clock,0.079,0.000,0.006,-,-,5830.8
 route-6-top,route,0.124,0.000,0.000,0,0,7217.4
 eco-2-top,eco,0.119,0.000,0.007,0,0,7239.4
 place-6-tile,placement,0.062,0.000,-0.008,0,-,4883.8
+route-7-top,route,-,-,-,0,39,7173.9
+route-8-top,route,0.127,0.000,0.004,0,0,7226.2
+eco-3-top,eco,0.024,0.000,0.006,0,0,7256.1
