@@ -39,3 +39,4 @@ place-6-tile,placement,0.062,0.000,-0.008,0,-,4883.8
 route-7-top,route,-,-,-,0,39,7173.9
 route-8-top,route,0.127,0.000,0.004,0,0,7226.2
 eco-3-top,eco,0.024,0.000,0.006,0,0,7256.1
+signoff-2-top,signoff,0.090,0.000,0.006,0,0,7256.1
