@@ -57,16 +57,16 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
-# The M8 and M9 mesh repeats about every 7 um for each rail, with straps near
-# the kit's widest of 2 um, because the bumps feed it only every 60 um and M9
-# is thin. M8 takes a fifteenth of the band's 110.16 um, so that both band edges
+# The M8 and M9 mesh repeats every 6 to 7.3 um for each rail, with straps just
+# under the kit's widest of 2 um, because the bumps feed it only every 60 um and
+# M9 is thin. M8 takes a fifteenth of the band's 110.16 um, so that both band edges
 # fall in the middle of a gap: a stack down to M5 at an edge took the room of
 # the wires into the tile pins there.
 set mesh_pitch_m8 7.344
 set mesh_offset_m8 0.108
-set mesh_width_m8 1.6
-set mesh_pitch_m9 7.2
-set mesh_width_m9 1.8
+set mesh_width_m8 1.9
+set mesh_pitch_m9 6.0
+set mesh_width_m9 1.9
 set stack_rows 4
 
 # scan
