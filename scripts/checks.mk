@@ -61,7 +61,7 @@ check-scan-dpa_top: check-scan-dpa_tile
 	@$(call scan_prepare,dpa_top)
 	TOP=dpa_top NETLIST=$(call scan_netlist,dpa_top) OUT=$(CHECK_DIR)/dpa_top/scan_shift \
 	PLATFORM_DIR=$(CHECK_PLATFORM) SHIFT_CLOCKS="clk pclk" SHIFT_HIGH="rst_n presetn test_mode scan_en" \
-	MACRO_LEFS="$(foreach sram,$(check_srams),$(CHECK_PLATFORM)/lef/$(sram).lef) $(BUILD)/dpa_tile/abstract/dpa_tile.lef" \
+	MACRO_LEFS="$(foreach sram,$(check_srams),$(CHECK_PLATFORM)/lef/$(sram).lef) $(tile_views)/dpa_tile.lef" \
 	BLOCK_TRACES="dpa_tile=$(CHECK_DIR)/dpa_tile/scan_shift" \
 	SIM_MODELS="$(wildcard macros/*.v) $(call check_netlist,dpa_tile)" \
 	LAYOUT_RUN="$(LAYOUT_RUN)" SIM_RUN="$(check_sim)" \
