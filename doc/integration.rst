@@ -134,8 +134,9 @@ The block has one supply pair, VDD and VSS, and its supply pins are its M9
 straps. The block's grid uses M8 and M9 and expects to be fed at points that
 model the core's bump array, not along every strap. The positions of these
 points are given in *ALMADA-DPA plan*, section Power and IR drop. Connect the
-core's supply at these points, or at a denser set. If the core's bump map is
-sparser, the block's IR drop must be analyzed again.
+core's supply at these points, or at a denser set, with pads at least 16 um
+across. If the core's bump map is sparser or its pads smaller, the block's IR
+drop must be analyzed again.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 counted from the feed points. The drop in the core's grid and package above

@@ -859,5 +859,10 @@ activity of the testbench's workload run.
 
 The top is fed at points that model the core's bump array on M9, not along
 every strap. Until the core's bump map is known, the plan places VDD and VSS
-points on a 60 um grid each, with the two grids offset by half a pitch in
-both directions.
+bumps on a 60 um grid each, with the two grids offset by half a pitch in
+both directions. Each bump is modelled by a round pad 16 um across, which is
+small for that pitch and so errs toward more drop. The pad lands on every M9
+strap of its net that crosses it, and the analysis feeds each such strap at
+points at most 4 um apart along the pad. A single point for each bump would
+put a bump's whole current into one spot of a thin M9 strap, a drop that the
+pad does not have.

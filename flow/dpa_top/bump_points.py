@@ -1,15 +1,23 @@
 #!/usr/bin/env python3
 # Bump points for the IR-drop analysis
 #
-# Usage: bump_points.py DEF PITCH_UM
+# Usage: bump_points.py DEF PITCH_UM PAD_UM
 #
-# Prints the [power] sources of the sign-off configuration. The core's bumps are
-# modelled as a grid of VDD points from (pitch/2, pitch/2) and one of VSS
-# points offset by half a pitch in both directions. Each point is moved to the
-# middle of the nearest M9 strap of its own net, where the analysis feeds it.
+# Prints the [power] sources of the sign-off configuration. The core's bumps
+# form a grid of VDD bumps at (pitch/2, pitch/2) and every pitch from there, and
+# one of VSS bumps offset by half a pitch in both directions, from (0, 0).
+# Each bump is modelled by its round pad, which lands on every M9 strap of its
+# own net that crosses it. The analysis feeds such a strap at points along the
+# chord that the pad covers, at most STEP_UM apart. Points off the die, or
+# within EDGE_UM of its edge, are left out, so a bump on the edge feeds only
+# its part of the die.
 
+import math
 import re
 import sys
+
+STEP_UM = 4.0
+EDGE_UM = 1.0
 
 
 def m9_straps(def_text):
@@ -28,31 +36,58 @@ def m9_straps(def_text):
     return straps, units
 
 
+def pad_points(straps, x0, y0, radius, width, height):
+    """Feed points of one bump's pad on the straps beneath it."""
+    points = []
+    for strap in straps:
+        offset = abs(strap - x0)
+        if offset > radius or not EDGE_UM <= strap <= width - EDGE_UM:
+            continue
+        half_chord = math.sqrt(radius * radius - offset * offset)
+        count = math.ceil(2 * half_chord / STEP_UM)
+        for index in range(count + 1):
+            y = y0 - half_chord + 2 * half_chord * index / max(count, 1)
+            if EDGE_UM <= y <= height - EDGE_UM:
+                points.append((strap, y))
+    return points
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: bump_points.py DEF PITCH_UM")
+    if len(sys.argv) != 4:
+        sys.exit("usage: bump_points.py DEF PITCH_UM PAD_UM")
     text = open(sys.argv[1]).read()
     pitch = float(sys.argv[2])
+    radius = float(sys.argv[3]) / 2
     straps, units = m9_straps(text)
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    if not die:
+        sys.exit("bump_points: the DEF has no die area")
     width, height = int(die.group(3)) / units, int(die.group(4)) / units
-    for net, start in (("VDD", pitch / 2), ("VSS", pitch)):
+
+    # walk each rail's bump grid
+    for net, start in (("VDD", pitch / 2), ("VSS", 0.0)):
         if net not in straps:
             sys.exit(f"bump_points: {net} has no M9 straps in {sys.argv[1]}")
         points = []
-        y = start
-        while y < height:
-            x = start
-            while x < width:
-                nearest = min(straps[net], key=lambda strap: abs(strap - x))
-                points.append(f'["M9", {nearest:.1f}, {y:.1f}]')
-                x += pitch
-            y += pitch
+        bumps = 0
+        y0 = start
+        while y0 <= height:
+            x0 = start
+            while x0 <= width:
+                found = pad_points(straps[net], x0, y0, radius, width, height)
+                on_die = EDGE_UM <= x0 <= width - EDGE_UM and EDGE_UM <= y0 <= height - EDGE_UM
+                if on_die and not found:
+                    sys.exit(f"bump_points: the {net} bump at ({x0}, {y0}) lands on no strap")
+                if found:
+                    bumps += 1
+                points += found
+                x0 += pitch
+            y0 += pitch
         print(f"sources.{net} = [")
         for index in range(0, len(points), 5):
-            print("  " + ", ".join(points[index:index + 5]) + ",")
+            print("  " + ", ".join(f'["M9", {x:.1f}, {y:.1f}]' for x, y in points[index:index + 5]) + ",")
         print("]")
-        print(f"bump_points: {net} has {len(points)} points", file=sys.stderr)
+        print(f"bump_points: {net} has {bumps} bumps fed at {len(points)} points", file=sys.stderr)
 
 
 main()
