@@ -1,5 +1,5 @@
-Project checks, first runs
-==========================
+Project checks
+==============
 
 These checks cover what the sign-off command does not: a scan shift through
 every chain, a four-state simulation of the resets, the SLVT share of each
@@ -36,8 +36,10 @@ with ``make -k checks``, which goes on past a failing check.
 Results
 -------
 
-The runs used the tile's clock tree stage (``build/dpa_tile/clock``, 33,310
-instances) and the top's placement (``build/dpa_top/place``).
+The runs used the final layouts of both levels (the tile's route-3-tile
+layout and the top's eco-4-top layout, rebuilt from commit 53fa819), and for
+flat timing and the clock report the netlists and parasitics of sign-off runs
+signoff-3-tile and signoff-4-top.
 
 .. list-table::
    :header-rows: 1
@@ -46,73 +48,46 @@ instances) and the top's placement (``build/dpa_top/place``).
      - Input
      - Result
    * - Scan shift, tile
-     - Clock tree netlist
+     - Final netlist
      - PASS. 4 chains of 1,637, 1,637, 1,637 and 1,635 flops hold all 6,546
        scan flops, and each output gave the pattern inverted after exactly its
        length. 56 of 56 clock gates passed all 1,797 shift edges.
    * - Scan shift, top
-     - Placed top with 8 copies of the tile's clock tree netlist
-     - PASS. 36 chains hold 59,794 scan flops (7,426 of the top's own, in
-       chains of 1,857, 1,857, 1,857 and 1,855 with their lockup latches).
-       507 of 507 clock gates passed all 2,017 edges, in 8 s.
+     - Final top with 8 copies of the tile's final netlist
+     - PASS. 36 chains hold 59,800 scan flops (7,432 of the top's own, in
+       four chains of 1,858 with their lockup latches). 507 of 507 clock gates
+       passed all 2,018 edges.
    * - Four-state resets
      - Top RTL, seed 1
      - PASS. 6,176 clk and 1,451 pclk edges sampled with nothing unknown,
        through a reset of both domains, two of rst_n alone and two of presetn
        alone. 160 result beats and 156 APB accesses ran.
    * - SLVT share, tile
-     - Clock tree DEF
-     - PASS, 6.1% of 32,114 cells (63.2% RVT, 30.7% LVT)
+     - Final DEF
+     - PASS, 4.7% of 33,206 cells
    * - SLVT share, top
-     - Placed DEF
-     - PASS, 5.3% of 41,602 cells of its own (66.0% RVT, 28.6% LVT)
-   * - Clock, tile alone
-     - Clock tree database
-     - PASS at SS and FF, figures below
-   * - Flat timing and the block's clock report
-     - Sign-off outputs of both routed levels
-     - Not run, see below
+     - Final DEF
+     - PASS, 10.3% of 56,322 cells of its own
+   * - Clock insertion and skew
+     - Flat block at SS and FF
+     - PASS, figures below
+   * - Flat timing
+     - Flat block in func, capture and shift at SS and FF
+     - PASS. Setup 45.2 ps at SS (inside each tile, the same path as the
+       tile's own sign-off), hold 6.4 ps at FF (a scan path in ``u_bnet``)
 
-The chain lengths equal those of the floorplan check's structural trace. The
-tile's clock figures, with parasitics estimated from placement::
+The block's clock figures from flat timing, in ps without derates::
 
-    clock_report: SS  clk   dpa_tile    6546 sinks  earliest  196.3  mean  223.9  latest  254.0  skew  57.7 of 80  pass
-    clock_report: FF  clk   dpa_tile    6546 sinks  earliest  111.7  mean  132.1  latest  156.1  skew  44.4 of 80  pass
+    clock_report: SS  clk   block      59728 sinks  earliest  403.1  mean  445.8  latest  494.2  skew  91.1 of 100  pass
+    clock_report: SS  clk   u_tile1     6546 sinks  earliest  421.6  mean  450.1  latest  473.4  skew  51.8 of 80  pass
+    clock_report: SS  clk   tile pins 8, arrivals 255.5 to 262.6, spread 7.1
+    clock_report: FF  clk   block      59728 sinks  earliest  241.5  mean  278.5  latest  293.2  skew  51.7 of 100  pass
+    clock_report: FF  clk   u_tile5     6546 sinks  earliest  264.8  mean  281.8  latest  293.2  skew  28.4 of 80  pass
+    clock_report: SS  pclk  block         85 sinks  earliest   87.5  mean   92.7  latest   94.1  skew   6.6 of 100  pass
 
-The layout flow's own report of the same database gives less skew, because
-it takes each register at the midpoint of its early and late arrival and
-estimates clock wires on M4 and M5. This check takes the latest late arrival
-against the earliest early one, and the kit's default wire estimate, which is
-the more pessimistic of the two.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Report
-     - Insertion, mean (ps)
-     - Insertion, latest (ps)
-     - Skew (ps)
-   * - SS
-     - Layout flow
-     - 218.2
-     - 250.1
-     - 48.1
-   * - SS
-     - This check
-     - 223.9
-     - 254.0
-     - 57.7
-   * - FF
-     - Layout flow
-     - 129.3
-     - 153.2
-     - 39.2
-   * - FF
-     - This check
-     - 132.1
-     - 156.1
-     - 44.4
+This check takes the latest late arrival against the earliest early one over
+every register of the block, whether or not a path joins them. The block's
+91.1 ps at SS lies 8.9 ps under the limit.
 
 Bad inputs
 ----------
@@ -155,21 +130,8 @@ The failing lines of the scan shift::
     trace: 1006 scan flops on no chain, for example a_block_q[1]$_DFF_P_, a_block_q[2]$_DFF_P_, ...
     scan_shift: chain 3 FAILS, the pattern never arrived (traced 629 flops, 0 wrong and 96 unknown bits)
 
-Not run, and caveats
---------------------
-
-Flat timing and the block's clock report need the final netlists and
-parasitics that the sign-off runs of the routed tile and top write. Neither
-level is routed yet, so both fail on their missing inputs. Their loading,
-linking of the eight tile copies and grouping were tried on the placed top
-with empty parasitics, which says nothing about the figures.
-
-The top's scan shift ran on its placed netlist, before its clock tree and
-routing, with the tile's clock tree netlist inside. It must run again on the
-routed netlists of both levels.
-
-The tile's clock figures rest on placement estimates. They are to be read
-again from the flat block, with extracted parasitics, once the top is routed.
+Caveats
+-------
 
 The four-state run releases the resets only after both have acted. Released
 before presetn has reached the pclk domain, rst_n let the unknown APB request
