@@ -609,8 +609,10 @@ Let a value be in the tile's input register at edge e.
   slots of the next pass reach the lanes.
 * The accumulator of row m is used by the A slots of row m only. Slots with
   ``a_valid`` low change no accumulator and do not step the generators. The
-  top sends slots in rotations of four (rows 0 to 3) and inserts idle slots
-  only in whole rotations.
+  tile ignores every other field of such a slot, ``ctl_seed`` included, so an
+  idle slot writes no result register and loads no seed. The top sends slots
+  in rotations of four (rows 0 to 3) and inserts idle slots only in whole
+  rotations.
 
 Scan and test
 -------------

@@ -40,3 +40,10 @@ reason = "the layout swaps every flop for its scan twin after the floorplan and 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer for test_mode to bypass and its clock gates open on scan_en alone, so no tile logic reads the port, which the interface gives every tile"
+
+# the tile alone, with idle slots and ctl_seed that the top never sends
+[[extra_bench]]
+top = "dpa_tile_tb"
+files = ["model/dpa_model_pkg.sv", "tb/tile/dpa_tile_tb_pkg.sv", "tb/tile/dpa_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tile_random +seed=1", "+test=tile_random +seed=2", "+test=tile_random +seed=3", "+test=tile_long +seed=4"]
