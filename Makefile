@@ -43,7 +43,7 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim4 equiv signoff views ci model-check docs
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim4 sim-tile equiv signoff views ci model-check docs
 all: synth-all
 
 # Synthesis
@@ -83,6 +83,10 @@ sim:
 # The same runs in the four-state simulator
 sim4:
 	python3 tb/run.py --four-state
+
+# The tile's own bench, which drives dpa_tile alone
+sim-tile:
+	python3 tb/run.py --design designs/dpa_tile.json --signoff signoff/dpa_tile.toml --extra-bench --out build/tb-tile
 
 # Equivalence of a netlist with the RTL
 # NETLIST defaults to the synthesized netlist, whose stages guide the proof.

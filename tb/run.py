@@ -19,13 +19,20 @@ RUN_SECONDS = 300
 FAIL_WORDS = ("BENCH FAIL", "%Error", "$error", "Assertion failed", "%Fatal")
 
 
-def load_design(path, signoff):
+def load_design(path, signoff, extra):
     design = json.loads((ROOT / path).read_text())
     bench = design["bench"]
     models = []
     if signoff != "none":
         config = tomllib.loads((ROOT / signoff).read_text())
         models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+        if extra:
+            benches = config.get("extra_bench", [])
+            if not benches:
+                raise SystemExit(f"run: FAIL, {signoff} lists no extra bench")
+            bench = benches[0]
+    elif extra:
+        raise SystemExit("run: FAIL, --extra-bench needs a sign-off configuration")
     # The sign-off bench supplies kit cells itself; these runs take the bench's own models
     files = [KIT_CELLS] + models + design["files"] + bench["files"]
     includes = design.get("inc") or []
@@ -121,13 +128,18 @@ def main():
     parser.add_argument("--design", default="design.json", help="design description (default design.json)")
     parser.add_argument("--signoff", default="signoff/dpa_top.toml",
                         help="configuration whose macro models are simulated (default signoff/dpa_top.toml)")
+    parser.add_argument("--extra-bench", action="store_true",
+                        help="run the first extra bench of the configuration in place of the design's bench")
+    parser.add_argument("--out", default="build/tb", help="build folder (default build/tb)")
     parser.add_argument("--four-state", action="store_true", help="run in the four-state simulator of SIM4")
     parser.add_argument("--jobs", type=int, default=3, help="runs and build jobs at once (default 3)")
     parser.add_argument("--no-build", action="store_true", help="reuse the last Verilator build")
     parser.add_argument("runs", nargs="*", help="run names or plusargs to run (default: all)")
     options = parser.parse_args()
 
-    design = load_design(options.design, options.signoff)
+    global BUILD
+    BUILD = ROOT / options.out
+    design = load_design(options.design, options.signoff, options.extra_bench)
     (BUILD / "runs").mkdir(parents=True, exist_ok=True)
     if options.four_state:
         command = four_state_command(design)
