@@ -613,6 +613,10 @@ Let a value be in the tile's input register at edge e.
   idle slot writes no result register and loads no seed. The top sends slots
   in rotations of four (rows 0 to 3) and inserts idle slots only in whole
   rotations.
+* The tile holds one pass seed, which its lanes take about ten cycles after
+  the pass's first slot. The next pass's first slot must therefore come at
+  least three rotations after the first slot of the pass before it. The top's
+  passes last 64 or 128 rotations.
 
 Scan and test
 -------------
