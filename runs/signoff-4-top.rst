@@ -95,5 +95,20 @@ before was not traced. The project's checks on these layouts are in
 ``runs/checks.rst``: flat timing gives 45.2 ps of setup at SS and 6.4 ps of
 hold at FF, and the block's clock skew is 91.1 ps at SS.
 
-The DRC deck judged 267 of the top's 1,334 windows and 36 of the tile's 99,
-with the seed of the configuration. The other windows were not checked.
+The DRC deck judges a random draw of windows: 267 of the top's 1,334 and 36
+of the tile's 99. Runs with ``--only drc`` and other seeds drew more, and
+passed with no marker outside the rules that stock blocks break::
+
+    signoff-drc2-tile  --seed 2  PASS  drc  3 of 3 items passed, 557 s
+    signoff-drc3-tile  --seed 3  PASS  drc  3 of 3 items passed, 586 s
+    signoff-drc2-top   --seed 2  PASS  drc  3 of 3 items passed, 3200 s
+    signoff-drc3-top   --seed 3  PASS  drc  3 of 3 items passed, 3009 s
+
+The draws may overlap, so the share of the die that was checked is not
+known. The other windows were not checked.
+
+The tile bench of ``tb/tile/`` was then added to the tile's configuration as
+an extra bench, and run signoff-4-tile repeated the tile's whole sign-off with
+it: ``SIGNOFF PASS dpa_tile``, the recorded figures unchanged, and the mutant
+check at 20 of 20 in control logic and 28 of 30 over all modules
+(``tb/README.rst``, section Known limits).
