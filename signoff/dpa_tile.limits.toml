@@ -30,3 +30,8 @@ corner = "SS"
 # tiles route signals on M1 to M5
 [routing]
 top_layer = "M5"
+
+# outline fixed at RTL freeze: the core at the starting utilization of 58%
+[[goal]]
+figure = "die_area_um2"
+max = 8300

@@ -84,3 +84,8 @@ min = 256
 figure = "bf16_macs_per_cycle_at_4_lanes"
 value = "bench_bf16_macs_per_cycle * 4 / bench_lanes_per_tile"
 min = 64
+
+# outline fixed at RTL freeze: two rows of four tiles about the SRAM band
+[[goal]]
+figure = "die_area_um2"
+max = 128300
