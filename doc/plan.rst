@@ -679,6 +679,52 @@ gives the new outline, and the band stays at 110 um. At the design review's
 30,000 cells the tile becomes 96.5 x 75.06 um (278 rows) and the die 429 x
 271 um. A three-lane tile follows by the same rule.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was fixed when the RTL was frozen, from the measured cell area of
+the frozen tile netlist with its scan flops, 4,742.7 um². The same equation at
+58% gives a core of 8,177 um² and a height of 80.33 um, which rounds up to 298
+rows. The figures below are set as numbers in the flow's settings of each
+level. The floorplan no longer sizes the die from the netlist, so a later
+netlist change raises the tile's utilization inside the same outline, and
+the floorplan check fails when a built die, core, band, tile place or clock
+pin differs from these numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Tile core
+     - 298 rows of 0.27 um, and 236 sites of 0.432 um for 8,177 um² / 80.46 um
+     - 101.952 x 80.46 um at (0.216, 0.27), 57.8% utilization
+   * - Tile die
+     - The core with half a site and one row on each side, for the rails
+     - 102.384 x 81.0 um, 8,293.1 um²
+   * - Tile clock pin
+     - The middle of the band-facing (north) edge, on M5
+     - (51.192, 81.0) um
+   * - Band
+     - 110 um rounded to pairs of rows, above the south tile row
+     - 110.16 um, from y 86.40 to 196.56 um
+   * - Channels
+     - 10.8 um, exactly 25 sites
+     - 10.8 um
+   * - Margins
+     - 5.4 um rounded to sites in x and to pairs of rows in y
+     - 5.616 um west and east, 5.4 um south and north
+   * - Die
+     - 2 x 5.616 + 4 x 102.384 + 3 x 10.8, and 2 x 5.4 + 2 x 81.0 + 110.16
+     - 453.168 x 282.96 um, 1.60:1, 128,228 um²
+   * - Block clock pin
+     - Inside the west margin on the south edge, on M7
+     - (1.04, 0) um
+
+The locked limits hold the outline as goals on the die area, at most 8,300
+um² for the tile and 128,300 um² for the top.
+
 Clock plan
 ----------
 

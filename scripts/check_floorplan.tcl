@@ -4,6 +4,11 @@
 set design $::env(DESIGN)
 set stage $::env(CHECK_STAGE)
 source flow/$design/setup.tcl
+set frozen_width $die_width
+set frozen_height $die_height
+if {[info exists band_low]} {
+  set frozen_band_low $band_low
+}
 set def build/$design/$stage/$design.def
 if {[info exists ::env(CHECK_DEF)]} {
   set def $::env(CHECK_DEF)
@@ -51,9 +56,8 @@ if {$stage eq "floorplan"} {
     }
     set core [$block getCoreArea]
     set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-    result [expr {abs($utilization - 100 * $core_utilization) <= 3}] \
-      [format "standard cells fill %.1f%% of the core (%.0f%% planned, 3 points allowed)" \
-        $utilization [expr {100 * $core_utilization}]]
+    puts [format "check_floorplan: note  standard cells fill %.1f%% of the core (58%% when the outline was frozen)" \
+      $utilization]
   } else {
     set rows [$block getRows]
     set band_low 1e9
@@ -79,9 +83,55 @@ if {$stage eq "floorplan"} {
     set utilization [expr {100 * $area / ($die_width * ($band_high - $band_low))}]
     result [expr {abs($utilization - 46) <= 5}] \
       [format "own cells and SRAMs with halos fill %.1f%% of the band (46%% planned, 5 points allowed)" $utilization]
-    result [expr {abs($die_width / $die_height - $die_ratio) <= 0.1}] \
-      [format "die %.1f x %.1f um is %.2f:1 (%.1f:1 planned)" $die_width $die_height \
-        [expr {$die_width / $die_height}] $die_ratio]
+    result [expr {abs($band_low - $frozen_band_low) < 1e-3 && abs($band_high - $band_low - $band_height) < 1e-3}] \
+      [format "band from y %.3f to %.3f um (frozen %.3f to %.3f)" $band_low $band_high \
+        $frozen_band_low [expr {$frozen_band_low + $band_height}]]
+  }
+}
+
+# Frozen outline
+proc same_um {a b} {
+  return [expr {abs($a - $b) < 1e-3}]
+}
+set die_box [list [microns [$die xMin]] [microns [$die yMin]] $die_width $die_height]
+result [expr {[same_um [lindex $die_box 0] 0] && [same_um [lindex $die_box 1] 0] &&
+  [same_um $die_width $frozen_width] && [same_um $die_height $frozen_height]}] \
+  [format "die %.3f x %.3f um at (%.3f, %.3f) (frozen %.3f x %.3f um at the origin), %.2f:1, %.1f um2" \
+    $die_width $die_height {*}[lrange $die_box 0 1] $frozen_width $frozen_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
+if {$design eq "dpa_tile"} {
+  set core [$block getCoreArea]
+  set built_core [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $dbu}]
+  set same 1
+  foreach built $built_core frozen $core_box {
+    set same [expr {$same && [same_um $built $frozen]}]
+  }
+  result $same "core [join [lmap value $built_core {format %.3f $value}]] um (frozen [join $core_box])"
+} else {
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      continue
+    }
+    regexp $tile_pattern [$inst getName] -> index
+    set column [expr {$index % 4}]
+    set x [expr {$margin_x + $column * ([lindex $tile_size 0] + $tile_channel)}]
+    set y [expr {$index < 4 ? $frozen_band_low + $band_height : $margin_y}]
+    set box [$inst getBBox]
+    set built [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box getDX]] [microns [$box getDY]]]
+    set wanted [list $x $y {*}$tile_size]
+    foreach a $built b $wanted {
+      if {![same_um $a $b]} {
+        lappend off [format "%s at (%.3f, %.3f) %.3f x %.3f, (%.3f, %.3f) %.3f x %.3f frozen" \
+          [$inst getName] {*}$built {*}$wanted]
+        break
+      }
+    }
+  }
+  result [expr {[llength $off] == 0}] [format "tiles at the frozen places: %.3f um margins west and east, %.3f um south and north, %.3f um channels" \
+    $margin_x $margin_y $tile_channel]
+  foreach entry $off {
+    puts "  tile: $entry"
   }
 }
 
@@ -157,13 +207,9 @@ foreach entry [lrange $misplaced 0 9] {
 set clock_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set clock_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set clock_y [microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
-if {$design eq "dpa_tile"} {
-  result [expr {$clock_y > $die_height - 1 && abs($clock_x - $die_width / 2) <= 1}] \
-    [format "clock pin at (%.2f, %.2f), the middle of the band-facing edge" $clock_x $clock_y]
-} else {
-  result [expr {$clock_x < 2 && $clock_y < 5}] \
-    [format "clock pin at (%.2f, %.2f), the southwest corner" $clock_x $clock_y]
-}
+lassign $clock_pin_location clock_x_frozen clock_y_frozen
+result [expr {abs($clock_x - $clock_x_frozen) <= 1 && abs($clock_y - $clock_y_frozen) <= 1}] \
+  [format "clock pin at (%.3f, %.3f) um (frozen at (%.3f, %.3f))" $clock_x $clock_y $clock_x_frozen $clock_y_frozen]
 
 # Keep-outs and macro orientations
 if {$design eq "dpa_tile"} {

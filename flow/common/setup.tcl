@@ -37,22 +37,21 @@ foreach lib_corner $corners {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
 
 # Stage databases
+# STAGE_ROOT lets a trial write its stage beside the flow's own.
+set ::stage_root build
+if {[info exists ::env(STAGE_ROOT)]} {
+  set ::stage_root $::env(STAGE_ROOT)
+}
+
 proc load_stage {design stage} {
   read_db build/$design/$stage/$design.odb
 }
 
 proc save_stage {design stage} {
-  file mkdir build/$design/$stage
-  write_db build/$design/$stage/$design.odb
-  write_def build/$design/$stage/$design.def
-  write_verilog build/$design/$stage/$design.v
-  puts "saved build/$design/$stage/$design.odb, .def and .v"
+  set folder $::stage_root/$design/$stage
+  file mkdir $folder
+  write_db $folder/$design.odb
+  write_def $folder/$design.def
+  write_verilog $folder/$design.v
+  puts "saved $folder/$design.odb, .def and .v"
 }
-
-# Engine outline, shared by both levels
-# The band holds the 84 um B SRAMs with about 13 um of east-west routing above
-# and below them. The tile's shape is chosen so that the die comes out near this ratio.
-set die_ratio 1.6
-set band_height 110.0
-set tile_channel 10.8
-set die_margin 5.4

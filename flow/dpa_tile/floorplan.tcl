@@ -7,26 +7,15 @@ source flow/common/groups.tcl
 read_verilog $::env(NETLIST)
 link_design $design
 
-# Size the core from the cell area with scan flops
-# The tile's height solves 4 W + 3 channel + 2 margin = ratio (2 H + band + 2 margin)
-# with W H equal to the core area, so that the engine's die comes out near its ratio.
+# Set the frozen outline
 set cell_area [area_with_scan]
-set core_area [expr {$cell_area / $core_utilization}]
-set k [expr {$die_ratio * ($band_height + 2 * $die_margin) - 3 * $tile_channel - 2 * $die_margin}]
-set height [expr {(-$k + sqrt($k * $k + 32 * $die_ratio * $core_area)) / (4 * $die_ratio)}]
-set rows [expr {2 * int(ceil($height / (2 * $row_height)))}]
-set height [expr {$rows * $row_height}]
-set width [expr {$tile_width_step * ceil($core_area / $height / $tile_width_step)}]
+lassign $core_box core_x core_y core_right core_top
+set width [expr {$core_right - $core_x}]
+set height [expr {$core_top - $core_y}]
+set rows [expr {int(round($height / $row_height))}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
   $cell_area $width $height $rows [expr {100 * $cell_area / ($width * $height)}]]
-
-# Keep the rails' edges inside the die
-set core_x [expr {$tile_width_step / 2}]
-set core_y $row_height
-set die_width [expr {$width + 2 * $core_x}]
-set die_height [expr {$height + 2 * $core_y}]
-initialize_floorplan -die_area "0 0 $die_width $die_height" \
-  -core_area "$core_x $core_y [expr {$core_x + $width}] [expr {$core_y + $height}]" -site $site
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area $core_box -site $site
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -77,8 +66,7 @@ source flow/dpa_tile/pdn.tcl
 # Place the pins on the band-facing edge
 # The band lies north of the south row, which is placed N, and the north row
 # is placed FS, so the tile's own north edge faces the band in both rows.
-place_pin -pin_name $clock_port -layer $pin_layer -location "[expr {$die_width / 2}] $die_height" \
-  -force_to_die_boundary
+place_pin -pin_name $clock_port -layer $pin_layer -location $clock_pin_location -force_to_die_boundary
 for {set chain 0} {$chain < [llength $scan_in_ports]} {incr chain} {
   set x [expr {$core_x + ($chain + 0.5) * $column_width}]
   place_pin -pin_name [lindex $scan_in_ports $chain] -layer $pin_layer -location "[expr {$x - 1}] $die_height" \

@@ -9,10 +9,14 @@ source flow/common/setup.tcl
 lappend dont_use_cells XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 
 # floorplan
-set core_utilization 0.58
+# The outline was fixed when the RTL was frozen, at 58% starting utilization.
+# A later netlist fills the same core more densely.
+set die_width 102.384
+set die_height 81.000
+set core_box {0.216 0.270 102.168 80.730}
+set clock_pin_location {51.192 81.000}
 set site asap7sc7p5t
 set row_height 0.27
-set tile_width_step 0.432
 set pin_layer M5
 set clock_port clk
 set lane_count 4

@@ -33,16 +33,20 @@ proc indexed_instances {master_name pattern} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# Derive the die from the tile's abstract and the band
+# Take the frozen outline, which the tile's abstract must fit exactly
 lassign [master_size $tile_master] tile_width tile_height
-set margin_x [snap $die_margin $x_step]
-set margin_y [snap $die_margin [expr {2 * $row_height}]]
-set band [snap $band_height [expr {2 * $row_height}]]
-set channel [snap $tile_channel $x_step]
-set die_width [expr {2 * $margin_x + 4 * $tile_width + 3 * $channel}]
-set die_height [expr {2 * $margin_y + 2 * $tile_height + $band}]
-set band_low [expr {$margin_y + $tile_height}]
+if {abs($tile_width - [lindex $tile_size 0]) > 1e-3 || abs($tile_height - [lindex $tile_size 1]) > 1e-3} {
+  error [format "the tile's abstract is %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+    $tile_width $tile_height {*}$tile_size]
+}
+set band $band_height
+set channel $tile_channel
 set band_high [expr {$band_low + $band}]
+if {abs(2 * $margin_x + 4 * $tile_width + 3 * $channel - $die_width) > 1e-3 ||
+    abs(2 * $margin_y + 2 * $tile_height + $band - $die_height) > 1e-3 ||
+    abs($margin_y + $tile_height - $band_low) > 1e-3} {
+  error "the frozen die, tiles, channels, margins and band do not add up"
+}
 puts [format "floorplan: die %.3f x %.3f um (%.2f:1), tiles %.3f x %.3f um, band %.2f um high at y %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $band $band_low]
 
@@ -139,7 +143,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/dpa_top/pdn.tcl
 
 # Place the clock at the southwest corner and the ports on the band's ends
-place_pin -pin_name $clock_port -layer $clock_pin_layer -location "$clock_pin_x 0" -force_to_die_boundary
+place_pin -pin_name $clock_port -layer $clock_pin_layer -location $clock_pin_location -force_to_die_boundary
 set band_span [expr {$band_low + 1}]-[expr {$band_high - 1}]
 set_io_pin_constraint -pin_names [lmap port [get_ports $west_ports] {get_name $port}] -region left:$band_span
 set_io_pin_constraint -pin_names [lmap port [get_ports $east_ports] {get_name $port}] -region right:$band_span

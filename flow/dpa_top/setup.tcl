@@ -10,8 +10,12 @@ lappend dont_use_cells XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
 
 # Read the SRAMs and the routed tile's views
 # The SRAM views are typical only, so every corner reads the same file.
+# TILE_VIEWS names another tile abstract, such as the one from placement.
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set tile_views build/dpa_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
 foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
 }
@@ -31,6 +35,16 @@ foreach lib_corner $corners {
 suppress_message STA 3793
 
 # floorplan
+# The outline was fixed when the RTL was frozen: two rows of four tiles about
+# the SRAM band, with channels between the tiles and margins at the die's edges.
+set die_width 453.168
+set die_height 282.960
+set tile_size {102.384 81.000}
+set band_low 86.400
+set band_height 110.160
+set tile_channel 10.800
+set margin_x 5.616
+set margin_y 5.400
 set site asap7sc7p5t
 set row_height 0.27
 set x_step 0.432
@@ -49,7 +63,7 @@ set network_pattern {u_bnet[./]*}
 set network_density 0.40
 set clock_port clk
 set clock_pin_layer M7
-set clock_pin_x 1.04
+set clock_pin_location {1.040 0.000}
 set west_ports {rst_n pclk presetn fill_* cmd_* apb_p* scan_en test_mode scan_in*}
 set east_ports {res_* scan_out*}
 set pin_layer M4
