@@ -136,7 +136,7 @@ define layout_picture
 	test -s $(BUILD)/$(1)/$(2)/$(1).png
 endef
 
-.PHONY: floorplan place abstract check-floorplan picture layout-ci
+.PHONY: floorplan place abstract check-floorplan picture layout-ci layout-ci-top
 .PHONY: tile-clock tile-route tile-eco tile-final tile-views tile-picture
 floorplan: $(call layout_stamp,$(LEVEL),floorplan)
 place: $(call layout_stamp,$(LEVEL),place)
@@ -162,6 +162,19 @@ picture: $(call layout_stamp,$(LEVEL),place)
 layout-ci: $(call layout_stamp,dpa_tile,place)
 	$(call check_floorplan,dpa_tile)
 	signoff run signoff/dpa_tile.toml --early $(BUILD)/dpa_tile/place/dpa_tile.def
+
+# The top's floorplan on the tile's abstract from placement, and its checks
+top_trial := $(BUILD)/dpa_top-trial
+layout-ci-top: $(call stage_stamp,dpa_tile,abstract) $(call synth_stamp,dpa_top)
+	@echo "layout of dpa_top: floorplan on the placed tile's abstract"
+	rm -rf $(top_trial) && mkdir -p $(top_trial)/dpa_top/floorplan
+	DESIGN=dpa_top PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	NETLIST=$(call synth_folder,dpa_top)/dpa_top.v SDC=constraints/dpa_top.sdc TILE_VIEWS=$(BUILD)/dpa_tile/abstract \
+	STAGE_ROOT=$(top_trial) $(LAYOUT_RUN) flow/dpa_top/floorplan.tcl 2>&1 | tee $(top_trial)/dpa_top/floorplan/floorplan.log
+	DESIGN=dpa_top CHECK_STAGE=floorplan CHECK_DEF=$(top_trial)/dpa_top/floorplan/dpa_top.def \
+	TILE_VIEWS=$(BUILD)/dpa_tile/abstract PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(top_trial)/dpa_top/floorplan/check.log
+	grep -q '^check_floorplan: all checks passed' $(top_trial)/dpa_top/floorplan/check.log
 
 # The top's stages after placement
 include flow/dpa_top/config.mk

@@ -36,9 +36,10 @@ step() {
 # Run the independent groups side by side
 # The two function checks each build the bench and draw mutants, and the layout
 # group synthesizes, places and proves the tile, then checks the top's
-# constraints. They share no build folder.
+# constraints and its floorplan on the placed tile's abstract. They share no
+# build folder.
 rm -f "$logs"/*.verdict
-steps="model docs tile-function top-function tile-layout tile-equivalence top-synthesis top-early"
+steps="model docs tile-function top-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
 (
   step model make -s model-check
   step docs make -s docs
@@ -50,6 +51,7 @@ step top-function signoff_step top-function signoff/dpa_top.toml --only lock,des
   step tile-equivalence make equiv LEVEL=dpa_tile THREADS="$threads" NETLIST=build/dpa_tile/place/dpa_tile.v
   step top-synthesis make synth LEVEL=dpa_top THREADS="$threads"
   step top-early signoff_step top-early signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v
+  step top-floorplan make layout-ci-top THREADS="$threads"
 ) &
 wait
 
