@@ -127,6 +127,8 @@ docs:
 ci:
 	scripts/ci.sh
 
-# Hand-off views
+# Hand-off set of both levels, with stand-alone constraints and the block's clock report
+HANDOFF_DIR := $(BUILD)/handoff
 views: tile-views top-views
-	@echo "hand-off views: $(BUILD)/dpa_tile/views and $(BUILD)/dpa_top/views"
+	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh

@@ -64,6 +64,36 @@ switch -- $::env(VIEW) {
     write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
     puts "views: wrote $view_dir/${design}_$corner.lib from $stage at $corner"
   }
+  sdc {
+    # Write a mode's constraints as the timer holds them after reading them
+    # The source files take the reference pin of the port budgets from this
+    # layout's clock arrivals at the corner, through a helper that only
+    # sign-off installs. The written file names that pin and stands alone. The
+    # library of each driving cell is left open, so that every corner's view
+    # of the cell applies.
+    set mode $::env(MODE)
+    read_spef $view_dir/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc [file dirname $::env(SDC)]/$design.$mode.sdc
+    set written $view_dir/$design.$mode.$corner.sdc
+    write_sdc -no_timestamp $written.tmp
+    set channel [open $written.tmp]
+    set text [read $channel]
+    close $channel
+    set channel [open $written w]
+    puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+    close $channel
+    file delete $written.tmp
+    puts "views: wrote $written from $stage at $corner"
+  }
+  timing {
+    # Time one mode's constraints at one corner, for a comparison of files
+    read_spef $view_dir/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(TIMING_SDC)
+    puts [format "views: timing %s %s at %s setup %.1f hold %.1f from %s" $design $::env(MODE) $corner \
+      [worst_slack -max] [worst_slack -min] $::env(TIMING_SDC)]
+  }
   default {
     error "views: unknown view $::env(VIEW)"
   }

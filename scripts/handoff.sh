@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Hand-off set of both levels
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+corners="SS TT FF"
+modes="func shift capture"
+jobs=${JOBS:-4}
+failed=""
+
+fail() {
+  echo "handoff: FAIL, $*"
+  exit 1
+}
+
+# Copy the built views and the final database of each level
+for level in dpa_tile dpa_top; do
+  views=$BUILD/$level/views
+  out=$OUT/$level
+  rm -rf "$out"
+  mkdir -p "$out"
+  files="$views/$level.v $views/$level.lef $views/$level.gds $BUILD/$level/final/$level.odb"
+  for corner in $corners; do
+    files="$files $views/${level}_$corner.lib $views/${level}_$corner.spef"
+  done
+  for file in $files; do
+    [ -s "$file" ] || fail "$file is missing"
+    cp "$file" "$out/"
+  done
+  echo "handoff: copied $(echo $files | wc -w) views of $level"
+done
+
+# Write each mode's constraints at each corner, four sessions at a time
+for level in dpa_tile dpa_top; do
+  for mode in $modes; do
+    for corner in $corners; do
+      echo "$level $mode $corner"
+    done
+  done
+done > "$OUT/sessions.txt"
+xargs -P "$jobs" -L 1 sh -c 'DESIGN=$0 PLATFORM_DIR=$PLATFORM_DIR LAYOUT_THREADS=1 SDC=constraints/$0.func.sdc \
+  VIEW_STAGE=final VIEW_DIR=$OUT/$0 VIEW=sdc MODE=$1 CORNER=$2 $LAYOUT_RUN flow/common/views.tcl \
+  > $OUT/$0/sdc_$1_$2.log 2>&1; grep "^views: wrote" $OUT/$0/sdc_$1_$2.log' < "$OUT/sessions.txt"
+
+# Compare each written file with its source files on the final database
+export PLATFORM_DIR LAYOUT_RUN
+xargs -P "$jobs" -L 1 sh -c 'scripts/compare_sdc.sh $0 $1 $2 constraints/$0.$1.sdc $OUT/$0/$0.$1.$2.sdc $OUT/$0' \
+  < "$OUT/sessions.txt" | tee "$OUT/compare_sdc.txt"
+expected=$(wc -l < "$OUT/sessions.txt")
+passed=$(grep -c '^compare_sdc: PASS' "$OUT/compare_sdc.txt")
+[ "$passed" -eq "$expected" ] || failed="$failed constraints ($passed of $expected files time as their sources)"
+rm -f "$OUT"/*/*.log
+
+# Report the block's clock from the hand-off netlists and parasitics
+rm -rf "$OUT/clock"
+TOP=dpa_top BLOCK=dpa_tile TOP_NETLIST=$OUT/dpa_top/dpa_top.v TOP_SPEF_PATTERN=$OUT/dpa_top/dpa_top_CORNER.spef \
+  BLOCK_NETLIST=$OUT/dpa_tile/dpa_tile.v BLOCK_SPEF_PATTERN=$OUT/dpa_tile/dpa_tile_CORNER.spef \
+  INPUTS="$OUT/dpa_top/dpa_top.v $OUT/dpa_top/dpa_top_CORNER.spef $OUT/dpa_tile/dpa_tile.v $OUT/dpa_tile/dpa_tile_CORNER.spef" \
+  SDC=constraints/dpa_top.func.sdc OUT=$OUT/clock CLOCK_CORNERS="SS FF" THREADS=$THREADS \
+  scripts/clock_report.sh > "$OUT/clock.log" 2>&1
+grep -h '^clock_report: [A-Z][A-Z] ' "$OUT"/clock/clock_*.log > "$OUT/dpa_top/dpa_top.clock.rpt"
+tail -n 1 "$OUT/clock.log"
+tail -n 1 "$OUT/clock.log" | grep -q '^clock_report: PASS' || failed="$failed clock report"
+cat "$OUT/dpa_top/dpa_top.clock.rpt"
+rm -rf "$OUT/clock" "$OUT/sessions.txt"
+
+# List the set
+(cd "$OUT" && find . -type f ! -name manifest.txt | sort | xargs sha256sum) > "$OUT/manifest.txt"
+echo "handoff: $(wc -l < "$OUT/manifest.txt") files in $OUT"
+[ -z "$failed" ] || fail "in$failed"
+echo "handoff: PASS"
