@@ -5,6 +5,7 @@ LAYOUT_THREADS ?= $(THREADS)
 LAYOUT_STAGES := floorplan global_place place clock route eco final
 include flow/dpa_tile/config.mk
 PICTURE_WIDTH ?= 800
+PICTURE_LAYERS ?=
 layout_macro_lefs := $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef) \
 	$(BUILD)/dpa_tile/views/dpa_tile.lef
 
@@ -132,6 +133,7 @@ endef
 define layout_picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) MACRO_LEFS='$(if $(filter dpa_top,$(1)),$(layout_macro_lefs))' \
 	LAYOUT_DEF=$(BUILD)/$(1)/$(2)/$(1).def PICTURE=$(BUILD)/$(1)/$(2)/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_LAYERS="$(PICTURE_LAYERS)" \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/$(1)/$(2)/picture.log
 	test -s $(BUILD)/$(1)/$(2)/$(1).png
 endef
