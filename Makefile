@@ -105,10 +105,13 @@ include scripts/checks.mk
 # Both layouts are rebuilt from this checkout first, ECOs included. Every
 # level and the project's own checks run even when one fails, and the target
 # fails if any did.
+# SIGNOFF_FLAGS passes options to both runs, such as --release or --record.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: tile-views top-views
 	status=0; \
-	signoff run signoff/dpa_tile.toml || status=1; \
-	signoff run signoff/dpa_top.toml || status=1; \
+	signoff run signoff/dpa_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dpa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
