@@ -182,6 +182,42 @@ module dpa_tb;
                      fill_ready, cmd_ready, res_valid));
   end
 
+  // Check the cycle in which the ready outputs rise after a clk reset
+  // A reset ends at the edge at which the two-stage synchronizer's output is high, and the cycle after it is the
+  // first with the ready outputs high. From a release of rst_n between two edges, after at least four edges with
+  // it low, fill_ready and cmd_ready are low at the first two edges and high at the third. A release at an edge
+  // is not judged, since the synchronizer may take it at that edge or the next.
+  realtime clk_edge_time = -1.0;
+  realtime rst_rise_time = -1.0;
+  bit rst_rise_judged = 0;
+  int rst_rise_edges = 0;
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    rst_rise_edges = 0;
+    rst_rise_judged = clk_reset_edges >= 4 && $realtime != clk_edge_time;
+  end
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (rst_n === 1'b1 && rst_rise_judged) begin
+      if (rst_rise_time == $realtime) begin
+        rst_rise_judged = 0;
+      end else begin
+        rst_rise_edges++;
+        if (rst_rise_edges < 3 && (fill_ready !== 1'b0 || cmd_ready !== 1'b0))
+          fail($sformatf("edge %0d after rst_n rose: fill_ready %b, cmd_ready %b, both must be low",
+                         rst_rise_edges, fill_ready, cmd_ready));
+        if (rst_rise_edges == 3) begin
+          if (fill_ready !== 1'b1 || cmd_ready !== 1'b1)
+            fail($sformatf("edge 3 after rst_n rose: fill_ready %b, cmd_ready %b, both must be high",
+                           fill_ready, cmd_ready));
+          rst_rise_judged = 0;
+        end
+      end
+    end
+  end
+
   int pclk_reset_edges = 0;
   bit pclk_reset_seen = 0;
   bit pclk_reset_window = 0;
