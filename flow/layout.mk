@@ -138,7 +138,7 @@ define layout_picture
 	test -s $(BUILD)/$(1)/$(2)/$(1).png
 endef
 
-.PHONY: floorplan place abstract check-floorplan picture layout-ci layout-ci-top
+.PHONY: floorplan place abstract check-floorplan picture layout-ci layout-ci-top $(addprefix check-floorplan-,$(LEVELS))
 .PHONY: tile-clock tile-route tile-eco tile-final tile-views tile-picture
 floorplan: $(call layout_stamp,$(LEVEL),floorplan)
 place: $(call layout_stamp,$(LEVEL),place)
@@ -156,6 +156,10 @@ tile-picture: $(call stage_stamp,dpa_tile,final)
 
 check-floorplan: $(call layout_stamp,$(LEVEL),place)
 	$(call check_floorplan,$(LEVEL))
+
+# The same checks on a level's present layout, without building it
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
+	$(call check_floorplan,$*)
 
 picture: $(call layout_stamp,$(LEVEL),place)
 	$(call layout_picture,$(LEVEL),place)

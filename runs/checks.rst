@@ -32,6 +32,15 @@ with ``make -k checks``, which goes on past a failing check.
    * - ``check-flat-timing``
      - Both levels' final netlists and parasitics from their sign-off runs
      - Setup and hold in every mode at SS and FF
+   * - ``check-floorplan``
+     - The level's floorplan and placement DEFs (``LEVEL``)
+     - The die, core, band, tile places and clock pin equal the frozen
+       outline, pins lie on their planned edges and layers, macros face as
+       planned with rows clear of their halos, and the scan chains are whole
+   * - ``views``
+     - Both levels' final databases and hand-off constraints
+     - Each written constraint file gives the worst setup and hold of its
+       source files, mode by mode and corner by corner
 
 Results
 -------
@@ -123,6 +132,19 @@ Each check failed on an input made to break it. The inputs lie under
    * - Flat timing
      - The present build, with no routed top
      - FAIL, the six sign-off netlists and parasitics are missing
+   * - Floorplan, frozen outline
+     - The tile's floorplan DEF with its die 0.432 um wider, and the top's
+       floorplan DEF with every row two rows lower, each run with
+       ``CHECK_DEF``
+     - FAIL. The tile's die is 102.816 x 81.000 um against the frozen 102.384
+       x 81.000 um, and the top's band runs from y 85.860 to 196.020 um
+       against the frozen 86.400 to 196.560 um.
+   * - Hand-off constraints
+     - The tile's written ``func`` constraints at FF with the output budget of
+       ``sum_data[13]`` raised from 700 to 760 ps, and the ``func`` file at SS
+       with a line that sources the sign-off helper
+     - FAIL. Setup is 303.9 ps from the sources and 243.9 ps from the changed
+       file, and the second file still calls the helper.
 
 The failing lines of the scan shift::
 

@@ -40,7 +40,8 @@ check_srams := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 	$(addprefix check-scan-,$(LEVELS)) $(addprefix check-vt-,$(LEVELS))
 
 # Every check, each failing while its inputs are missing (make -k runs them all)
-checks: check-four-state check-scan-dpa_top $(addprefix check-vt-,$(LEVELS)) check-clock check-flat-timing
+checks: $(addprefix check-floorplan-,$(LEVELS)) check-four-state check-scan-dpa_top $(addprefix check-vt-,$(LEVELS)) \
+	check-clock check-flat-timing
 
 # Scan shift simulation
 # SCAN_NETLIST replaces the netlist of the level that LEVEL names, for a netlist of your own.
