@@ -41,3 +41,4 @@ route-8-top,route,0.127,0.000,0.004,0,0,7226.2
 eco-3-top,eco,0.024,0.000,0.006,0,0,7256.1
 signoff-2-top,signoff,0.090,0.000,0.006,0,0,7256.1
 eco-4-top,eco,0.021,0.000,0.006,0,0,7253.4
+eco-5-top,eco,0.137,0.000,0.006,0,0,7244.5

@@ -71,8 +71,13 @@ set masters_before [cell_masters]
 set ends_before [net_ends]
 
 # Repair inside one incremental round of the global router
+# Electrical repair runs only where the routed timing finds a slew, capacitance
+# or fanout miss. Run on a clean routed top, it buffered long wires of the APB
+# read path with small RVT buffers and took 116 ps from that crossing.
 global_route -start_incremental
-repair_design
+if {"slew, capacitance or fanout" in $misses} {
+  repair_design
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 global_connect
