@@ -4,76 +4,174 @@ ALMADA-DPA integration notes
 ALMADA-DPA is a hard block, ``dpa_top``, that contains eight instances of the
 hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
-clock, and it has one supply pair. Its outline is planned at about 409 x 258
-um (*ALMADA-DPA plan*, section Sizes and margins), and the routed block will
-set the final figure. The ports, registers and formats are specified in
-*ALMADA-DPA interface*.
+clock, and it has one supply pair. The ports, registers and formats are
+specified in *ALMADA-DPA interface*. This guide is for the engineer who places
+the block in the core. Its figures come from the build named in the README's
+status, unless a figure names another run.
 
-Views
------
+Hand-off set
+------------
 
-``make views`` will build the views below into ``build/views/``.
+``make views`` builds the set into ``build/handoff/``, one folder a level, and
+writes ``build/handoff/manifest.txt`` with the checksum of every file. The
+tile's files are needed only to time the block flat or to look inside a tile.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Files
+   * - File
      - Content
-   * - GDS
-     - ``dpa_top.gds``
-     - Layout of the block with its tiles. The PDK has no layout for the
+   * - ``dpa_top/dpa_top.v``, ``dpa_tile/dpa_tile.v``
+     - Routed netlists with the scan chains stitched. The top instantiates
+       ``dpa_tile`` eight times and the SRAM macros by their kit names.
+   * - ``dpa_top/dpa_top.odb``, ``dpa_tile/dpa_tile.odb``
+     - Final layout databases (OpenROAD format), filled and routed.
+   * - ``dpa_top/dpa_top.gds``, ``dpa_tile/dpa_tile.gds``
+     - Layouts, the top with its tiles merged. The PDK has no layout for the
        three SRAM macros, so they appear as empty cells of their abstract's
        size.
-   * - LEF
-     - ``dpa_top.lef``
-     - Abstract with the signal pins, the supply pins on M9 and obstructions
-       on M1 to M9.
-   * - Liberty
-     - ``dpa_top_ss.lib``, ``dpa_top_ff.lib``
-     - Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF).
-   * - Netlist
-     - ``dpa_top.v``, ``dpa_tile.v``
-     - Routed netlists with the scan chains stitched.
-   * - SPEF
-     - ``dpa_top.spef``, ``dpa_tile.spef``
-     - Extracted parasitics of the top and of one tile.
-   * - SDC
-     - ``dpa_top.func.sdc``, ``dpa_top.shift.sdc``, ``dpa_top.capture.sdc``
-     - Constraints of the three modes.
+   * - ``dpa_top/dpa_top.lef``, ``dpa_tile/dpa_tile.lef``
+     - Abstracts with the signal pins, the supply pins and the obstructions.
+   * - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models at the slow (SS, 0.63 V, 100 C), typical and fast
+       corners, written from the extracted layout without a driving cell on
+       the inputs.
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Extracted parasitics at each corner. The tile's file serves every one
+       of the eight copies, by instance path.
+   * - ``LEVEL/LEVEL.MODE.CORNER.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``capture``) at each
+       corner, which the timer reads with nothing else.
+   * - ``dpa_top/dpa_top.clock.rpt``
+     - Clock insertion delay and skew per tile and across the block, at SS and
+       FF.
 
-None of these views exists yet. Synthesis, layout through routing,
-extraction and the timing models are still to come, so no figure on this page
-is measured. The SRAM timing models exist at the typical corner only, so the
-slow and fast models will carry estimates for every path through an SRAM.
+The constraint sources in ``constraints/`` count every port budget from the
+mean clock arrival at the registers, which a helper of the sign-off
+installation finds from the layout. The hand-off files were written by the
+timer after it read the sources on the final database of the corner, so they
+name the register clock pin nearest that mean as ``-reference_pin``. The
+reference pin differs from corner to corner, so there is one file a corner.
+``make views`` times every file against its sources on the final database
+and passes only when worst setup and hold agree to 0.1 ps
+(``build/handoff/compare_sdc.txt``).
+
+Outline and pins
+----------------
+
+The outline is fixed (*ALMADA-DPA plan*, section Sizes and margins). The die
+is 453.168 x 282.96 um, 1.60:1, with its origin at the lower left corner. The
+tiles stand in two rows of four, 102.384 x 81.0 um each, with 10.8 um
+channels between them and margins of 5.616 um west and east and 5.4 um south
+and north. The band between the rows runs from y = 86.40 to 196.56 um and
+holds every pin except the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span in y (um)
+   * - ``clk``
+     - South, at x = 1.04 um
+     - M7
+     -
+   * - ``fill_valid``, ``fill_addr``, ``fill_data``, ``fill_ready``
+     - West
+     - M4
+     - 142.7 to 194.0
+   * - ``rst_n``
+     - West
+     - M4
+     - 161.9
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_ready``
+     - West
+     - M4
+     - 89.3 to 103.8
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - West
+     - M4
+     - 92.1 to 104.3
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - West
+     - M4
+     - 87.4 to 195.5
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - East
+     - M4
+     - 112.0 to 142.5
+   * - ``scan_out``
+     - East
+     - M4
+     - 87.4 to 195.5
+
+The pin placer set the order within each group to shorten the wires inside
+the block, so bits do not follow their index. Take each pin's place from the
+LEF. Signals inside the block route on M1 to M7, and M8 and M9 carry the
+supply grid. The LEF obstructs every metal layer over the whole die, so the
+core's routing does not cross the block.
 
 Clock
 -----
 
-Connect the core's clock root to ``clk``. The pin is on M7 on the south edge,
-within the 5.4 um west margin at the southwest corner. Inside the block the
-insertion delay from this pin to any register is at most 600 ps, and the skew
-is at most 100 ps across the block. Balance the core's tree against the mean
-insertion delay that the block's clock report will give. Until that report
-exists, plan with the 600 ps limit. The design review estimated 470 to 550 ps
-to the farthest tile.
+Connect the core's clock root to ``clk``. The block's tree starts at that pin
+and balances the top's own registers against the mean latency of the tile
+registers. The clock report of the hand-off set gives these figures in ps,
+from flat timing of both levels' netlists and parasitics, without derates:
 
-``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its pin
-is on the west edge with the APB ports. In scan shift both clocks run at 100
-MHz.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - Corner
+     - Group
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Skew (limit)
+   * - SS
+     - Whole block
+     - 59,728
+     - 401.9
+     - 442.2
+     - 490.3
+     - 88.5 (100)
+   * - SS
+     - Worst tile, ``u_tile7``
+     - 6,546
+     - 411.7
+     - 441.0
+     - 464.3
+     - 52.6 (80)
+   * - FF
+     - Whole block
+     - 59,728
+     - 238.9
+     - 274.0
+     - 289.5
+     - 50.6 (100)
+   * - FF
+     - Worst tile, ``u_tile2``
+     - 6,546
+     - 259.0
+     - 276.2
+     - 287.5
+     - 28.5 (80)
 
-``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
-active low and may be asserted and released without regard to their clocks,
-because each passes a two-stage synchronizer inside the block. Either may be
-asserted alone, for the minimum time and with the effects given in
-*ALMADA-DPA interface*, section Clocks and resets. While a
-domain is in reset, its ready outputs are low, so no transfer is lost at
-either edge of the reset. In test mode the synchronizers are bypassed and the
-tester drives the registers' resets directly from the pins.
+Balance the core's tree against the block's mean insertion delay, 442 ps at
+SS and 274 ps at FF. The port budgets count from that mean, so a core
+register that is clocked at the mean sees exactly the budgets of the next
+section. The worst register of the block is 490 ps from the pin at SS, within
+the limit of 600 ps.
+
+The hand-off report is computed from the hand-off parasitics. The sign-off
+run extracts the layout on its own, and the project's check of the block's
+clock on those parasitics gives a skew 2 to 3 ps larger (``runs/checks.rst``).
+
+``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
+registers see 85 to 91 ps of insertion at SS. In scan shift both clocks run at
+100 MHz.
 
 Port timing
 -----------
@@ -81,67 +179,112 @@ Port timing
 The port budgets are given in *ALMADA-DPA plan*, section Timing targets. For
 an input, the budget is the time your logic may take from its clock edge to
 the block's pin. For an output, it is the time your logic needs from the pin
-to its capturing register, setup included. Both are counted from the mean
-clock arrival at the registers. The block assumes that every input is driven
-by a BUFx4_ASAP7_75t_L and that every output drives 5 fF. Where your driver or
-load differs, use the Liberty models rather than the budgets.
+to its capturing register, setup included. Both count from the mean clock
+arrival at the block's registers. The block assumes that every input is
+driven by a BUFx4_ASAP7_75t_L and that every output drives 5 fF. Where your
+driver or load differs, time the block with its Liberty model rather than
+with the budgets.
 
 Every output of the block comes from a register, through at most the reset
 gating of a ready. The reverse signal of each valid/ready interface
 (``fill_ready``, ``cmd_ready``, ``res_ready``) has the budget of its
-interface. ``rst_n`` and ``presetn`` need no timing relation to the clocks.
+interface.
 
-.. list-table::
-   :header-rows: 1
+Resets
+------
 
-   * - Interface
-     - Counterpart
-     - Pins
-   * - Fill
-     - Shared memory
-     - West edge
-   * - Command
-     - Core control
-     - West edge
-   * - APB
-     - Core configuration bus, on ``pclk``
-     - West edge
-   * - Result
-     - Vector unit
-     - East edge
-   * - Scan inputs, ``scan_en``, ``test_mode``
-     - Tester
-     - West edge
-   * - Scan outputs
-     - Tester
-     - East edge
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
+active low. Each passes a two-stage synchronizer inside the block, so it may
+be asserted and released without regard to its clock. The system must keep
+this order:
+
+* At power-up, assert both resets together.
+* Hold each reset low for at least four cycles of its own clock.
+* Release ``rst_n`` no earlier than three ``pclk`` edges after ``presetn``
+  went low. A clk domain released before the pclk domain has cleared its APB
+  request can take an undefined request.
+
+After power-up either reset may be asserted alone at any time. A reset of
+the clk domain alone empties the command queue, abandons the running pass and
+loses the results not yet sent, clears the four buffers' full flags and the
+routing patterns, and keeps the seed counters. An APB access that waits on the
+clk domain is carried out after the reset. A reset of the pclk domain alone
+holds ``apb_pready`` low, and an access already passed to the clk domain is
+carried out completely or not at all, while passes, fills and results go on.
+While a domain is in reset its ready outputs are low, so no transfer is lost
+at either edge of the reset. *ALMADA-DPA interface*, section Clocks and
+resets, gives the details.
 
 Scan
 ----
 
-The block is fully scanned in 36 chains. Chains 4t to 4t + 3 run through tile
-t, and chains 32 to 35 through the top's own logic, with ``scan_in[i]`` and
+The block is fully scanned in 36 chains with ``scan_in[i]`` and
 ``scan_out[i]`` at the ends of chain i. Hold ``test_mode`` high in shift and
 capture and low in functional operation. ``scan_en`` is high in shift and low
-in capture. Shift runs at 100 MHz, and the budgets of the scan ports are
-given in *ALMADA-DPA plan*, section Timing targets. Capture runs at the
-functional clock rates. The chain lengths will come from scan insertion.
+in capture. In test mode the reset synchronizers are bypassed and the clock
+gates open under ``scan_en``. Shift runs at 100 MHz, and capture at the
+functional clock rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Flops per chain
+     - Lockup latches
+   * - 4t to 4t + 3, for tile t = 0 to 7
+     - ``u_tile``\ t
+     - 1,637, 1,637, 1,637 and 1,635
+     - none, since each tile chain is on ``clk`` alone
+   * - 32 and 33
+     - The top's own logic
+     - 1,858
+     - one each (DLLx1_ASAP7_75t_R), where the chain passes from ``pclk``
+       to ``clk`` registers
+   * - 34 and 35
+     - The top's own logic
+     - 1,858
+     - none
+
+The chains hold 59,800 scan flops. Each chain inverts, because the kit's scan
+flop has only an inverted output, so a pattern arrives inverted at
+``scan_out`` after exactly the chain's length in shift cycles. The project's
+scan check shifts every chain of the routed block (``runs/checks.rst``).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and its supply pins are its M9
-straps. The block's grid uses M8 and M9 and expects to be fed at points that
-model the core's bump array, not along every strap. The positions of these
-points are given in *ALMADA-DPA plan*, section Power and IR drop. Connect the
-core's supply at these points, or at a denser set, with pads at least 16 um
-across. If the core's bump map is sparser or its pads smaller, the block's IR
-drop must be analyzed again.
+The block has one supply pair, VDD and VSS. The LEF's supply pins are the
+grid's M9 straps, 1.9 um wide and 6 um apart for each rail, which run the
+die's full height: 75 for VDD and 76 for VSS. The pins also list the M8
+straps and pieces of the M1 and M2 rails, which need no connection from the
+core.
 
-The block keeps its static IR drop within 3% of the supply on each rail,
-counted from the feed points. The drop in the core's grid and package above
-those points is not part of that budget. The SRAM power that the analysis
-assumes is an estimate.
+The block's grid is fed at points that model the core's bump array: a 60 um
+grid for each rail, the VDD bumps offset by half a pitch from the VSS bumps,
+and a round pad 16 um across at each bump that feeds every M9 strap of its
+net beneath it (*ALMADA-DPA plan*, section Power and IR drop). Connect the
+core's supply with bumps at least this dense and pads at least 16 um across.
+The block's static drop is 1.67% on VDD and 1.62% on VSS of its own 2% share,
+counted from those pads, and a tile's own drop of 0.17% comes on top. If the
+core's bump map is sparser or its pads smaller, the block's drop must be
+analyzed again. The drop in the core's grid and package above the pads is
+not part of the block's budget.
+
+What the figures rest on
+------------------------
+
+* The ASAP7 SRAM macros have timing views at the typical corner only. Every
+  corner reads the typical view with a 10% derate each way, so every timing
+  figure of an SRAM path is an estimate.
+* The SRAM power is the plan's estimate (3.0, 2.0 and 1.5 mW for the three
+  macro types), so the block's power and the drop at the SRAMs are estimates.
+* The DRC deck of sign-off checks a random draw of windows: 267 of the top's
+  1,334 and 36 of the tile's 99 in each run. The windows that no draw took
+  were not checked.
+* The IR figures hold for the bump and pad model above.
+* The SRAMs have no layout in the kit, so the GDS holds empty cells for them
+  and no rule was checked inside them.
 
 Traffic for full throughput
 ---------------------------
