@@ -20,17 +20,17 @@ dpa_top,bench_cycles,10037
 dpa_top,bench_fp8_macs_per_cycle,256
 dpa_top,bench_lanes_per_tile,4
 dpa_top,bf16_macs_per_cycle_at_4_lanes,64
-dpa_top,cell_area_um2,7253.38
+dpa_top,cell_area_um2,7244.52
 dpa_top,core_area_um2,49921
 dpa_top,die_area_um2,128228
 dpa_top,excepted_endpoints,17362
 dpa_top,exceptions,14
 dpa_top,fp8_macs_per_cycle_at_4_lanes,256
-dpa_top,hold_slack_ns,0.006373
+dpa_top,hold_slack_ns,0.006449
 dpa_top,max_delays_ns,16.176
 dpa_top,period_ns,1.176
-dpa_top,power_mw,159.582
-dpa_top,setup_slack_ns,0.049853
+dpa_top,power_mw,159.589
+dpa_top,setup_slack_ns,0.150424
 dpa_top,synth_cells,21042
 dpa_top,timed_endpoints,54996
-dpa_top,wire_length_um,802806
+dpa_top,wire_length_um,802814
