@@ -6,8 +6,8 @@ hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
-the block in the core. Its figures come from the build named in the README's
-status, unless a figure names another run.
+the block in the core. Its figures come from the release build of commit b9a3b91 (``runs/release-1.rst``),
+unless a figure names another run.
 
 Hand-off set
 ------------
@@ -135,7 +135,7 @@ from flat timing of both levels' netlists and parasitics, without derates:
      - 59,728
      - 401.9
      - 442.2
-     - 490.3
+     - 490.4
      - 88.5 (100)
    * - SS
      - Worst tile, ``u_tile7``
@@ -149,8 +149,8 @@ from flat timing of both levels' netlists and parasitics, without derates:
      - 59,728
      - 238.9
      - 274.0
-     - 289.5
-     - 50.6 (100)
+     - 289.6
+     - 50.7 (100)
    * - FF
      - Worst tile, ``u_tile2``
      - 6,546
@@ -167,7 +167,8 @@ the limit of 600 ps.
 
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
-clock on those parasitics gives a skew 2 to 3 ps larger (``runs/checks.rst``).
+clock on those parasitics gives a skew up to 2.5 ps larger, 91.0 ps at SS
+(``runs/checks.rst``).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
 registers see 85 to 91 ps of insertion at SS. In scan shift both clocks run at
