@@ -45,10 +45,11 @@ with ``make -k checks``, which goes on past a failing check.
 Results
 -------
 
-The runs used the final layouts of both levels (the tile's route-3-tile
-layout and the top's eco-4-top layout, rebuilt from commit 53fa819), and for
-flat timing and the clock report the netlists and parasitics of sign-off runs
-signoff-3-tile and signoff-4-top.
+The runs used the final layouts of one build of both levels, made from a
+clean checkout of commit 8dd2e7c by ``make signoff`` (``runs/signoff-5.rst``),
+and for flat timing and the clock report the netlists and parasitics of its
+sign-off runs. The release run repeated every check on the same build with
+the same results (``runs/release-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,7 @@ signoff-3-tile and signoff-4-top.
      - PASS, 4.7% of 33,206 cells
    * - SLVT share, top
      - Final DEF
-     - PASS, 10.3% of 56,322 cells of its own
+     - PASS, 10.5% of 56,167 cells of its own
    * - Clock insertion and skew
      - Flat block at SS and FF
      - PASS, figures below
@@ -87,7 +88,7 @@ signoff-3-tile and signoff-4-top.
 
 The block's clock figures from flat timing, in ps without derates::
 
-    clock_report: SS  clk   block      59728 sinks  earliest  403.1  mean  445.8  latest  494.2  skew  91.1 of 100  pass
+    clock_report: SS  clk   block      59728 sinks  earliest  403.1  mean  445.8  latest  494.2  skew  91.0 of 100  pass
     clock_report: SS  clk   u_tile1     6546 sinks  earliest  421.6  mean  450.1  latest  473.4  skew  51.8 of 80  pass
     clock_report: SS  clk   tile pins 8, arrivals 255.5 to 262.6, spread 7.1
     clock_report: FF  clk   block      59728 sinks  earliest  241.5  mean  278.5  latest  293.2  skew  51.7 of 100  pass
@@ -96,7 +97,7 @@ The block's clock figures from flat timing, in ps without derates::
 
 This check takes the latest late arrival against the earliest early one over
 every register of the block, whether or not a path joins them. The block's
-91.1 ps at SS lies 8.9 ps under the limit.
+91.0 ps at SS lies 9.0 ps under the limit.
 
 Bad inputs
 ----------
