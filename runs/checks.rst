@@ -153,6 +153,143 @@ The failing lines of the scan shift::
     trace: 1006 scan flops on no chain, for example a_block_q[1]$_DFF_P_, a_block_q[2]$_DFF_P_, ...
     scan_shift: chain 3 FAILS, the pattern never arrived (traced 629 flops, 0 wrong and 96 unknown bits)
 
+Reset order in the four-state check
+-----------------------------------
+
+The four-state check can release the resets in two orders, which you choose
+with ``FOUR_STATE_ORDER``. Both orders hold rst_n and presetn low from
+power-up, then run traffic, reset each domain alone and then both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Target
+     - Power-up
+   * - ``presetn_first``
+     - ``check-four-state``, run by ``make checks``
+     - rst_n is released after 20 clk cycles, once presetn has reached the
+       pclk logic, as release 1.0 requires
+   * - ``clk_first``
+     - ``check-four-state-clk-first``
+     - rst_n is released after four clk cycles, before the second pclk edge.
+       The run fails unless the APB request and the held access are still
+       unknown then. presetn is released after five pclk cycles.
+
+Besides the control outputs, each run now samples every clk register that has
+a reset, and ``ce_in`` and ``we_in`` of the 11 SRAM macros. The registers are
+listed from the RTL at every run. Yosys reads it (``read_slang``, ``proc``,
+``flatten``), the reset tree is grown from rst_n through the synchronizers
+and the tiles' reset registers, and a clk flop is listed when the asserted
+reset fixes its next value that is free otherwise. Release 1.0 has 382 such
+registers of 2,127 bits, 208 of them in the eight tiles. The run names what it
+leaves out: 57,504 data bits without a reset, 24 bits loaded with the tile
+number, 83 bits on pclk, the command queue memory and the SRAM contents.
+
+The registers are read at four checkpoints, the rising clk edges 2,500 cycles
+after both power-up resets are released, 1,500 cycles after the reset of rst_n
+alone and of presetn alone, and 600 cycles after the last two. The SRAM
+enables are sampled at every clk edge once the first reset has reached the
+logic. The SRAM models start with random contents, because a register that
+loads an unwritten word (``seed_high`` after a read of an unwritten seed)
+would otherwise look like a missed reset.
+
+Runs
+~~~~
+
+The patched RTL is release 1.0 with ``eco/reset_interlock.patch`` applied to a
+copy of ``rtl/``. Every run used seed 1 on three cores::
+
+    make check-four-state CHECK_CPUS=12-14 FOUR_STATE_OUT=OUT
+    make check-four-state-clk-first CHECK_CPUS=12-14 FOUR_STATE_OUT=OUT
+    patch -p1 -d COPY < eco/reset_interlock.patch
+    make check-four-state CHECK_CPUS=12-14 FOUR_STATE_OUT=OUT \
+        FOUR_STATE_REPLACE="rtl/dpa_apb.v=COPY/rtl/dpa_apb.v rtl/dpa_top.v=COPY/rtl/dpa_top.v"
+    make check-four-state-clk-first CHECK_CPUS=12-14 FOUR_STATE_OUT=OUT \
+        FOUR_STATE_REPLACE="rtl/dpa_apb.v=COPY/rtl/dpa_apb.v rtl/dpa_top.v=COPY/rtl/dpa_top.v"
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Order
+     - Result
+   * - Release 1.0
+     - ``presetn_first``
+     - PASS. No register unknown at any checkpoint and the SRAM enables known
+       at 6,175 edges. The traffic is that of the earlier runs (6,176 clk and
+       1,451 pclk edges, 160 result beats, 156 APB accesses).
+   * - Release 1.0
+     - ``clk_first``
+     - FAIL. 126 of 382 registers were unknown 2,500 cycles after power-up,
+       and none after the next reset of rst_n. ``cmd_ready`` was unknown at
+       2,510 edges, ``apb_pslverr`` at 2 and the enables of all 11 SRAMs at
+       times.
+   * - Patched
+     - ``presetn_first``
+     - PASS. 383 registers (``requests_enabled`` added), none unknown.
+   * - Patched
+     - ``clk_first``
+     - PASS. 383 registers, none unknown, the same traffic as release 1.0 in
+       the other order.
+
+Seeds 2 and 3 gave the same four verdicts, with the same 126 registers
+unknown in release 1.0's failing run. A run took 25 to 34 s, of which the
+simulation took 4 to 9 s and reading the RTL for its registers most of the
+rest.
+
+The failing run on release 1.0 shows the access that nobody made. The seed
+memory's enables are unknown while presetn is still low, and 38 of the 44
+pattern registers in ``u_bnet`` are written with unknown data. The queue count
+in ``u_seq`` (``queue_size``, ``queue_head``) and the valid bits of every
+lane follow::
+
+    four_state: rst_n released at 4416 ps, before pclk edge 2
+    four_state: u_seedmem.u_macro has ce_in x and we_in x at 8820 ps
+    four_state: registers 2500 cycles after power-up, 126 of 382 unknown
+    four_state: registers 1500 cycles after a reset of rst_n, 0 of 382 unknown
+    four_state: cmd_ready, 6168 edges sampled, 2510 unknown
+    four_state: u_bnet holds 43 unknown
+    four_state: u_seq holds 18 unknown
+    four_state: u_tile0 holds 8 unknown
+    four_state: u_seedmem.u_macro enables unknown at 1522 of 6167 edges
+    four_state: FAIL, 139 outputs, registers or SRAMs unknown or never sampled
+
+The patched RTL in the same order::
+
+    four_state: 383 clk registers with a reset, 2128 bits, listed from the RTL
+    four_state: rst_n released at 4416 ps, before pclk edge 2
+    four_state: registers 2500 cycles after power-up, 0 of 383 unknown
+    four_state: 4 checkpoints, 0 of 383 registers unknown at one or more
+    four_state: PASS
+
+Bad inputs
+~~~~~~~~~~
+
+The failing run on release 1.0 serves as the register check's bad input. Two
+more inputs fail the parts that come before the simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - ``rtl/dpa_apb.v`` cut after its 100th line, run with
+       ``FOUR_STATE_REPLACE``
+     - FAIL, the RTL could not be read for its registers
+   * - ``rtl/dpa_apb.v`` with ``request`` given an initial value of 0, run
+       in order ``clk_first``
+     - FAIL, the APB request or access was known when rst_n was released
+
+Not checked
+~~~~~~~~~~~
+
+The pclk registers are not in the list, although ``apb_pready`` and
+``apb_pslverr`` are still sampled. An unknown ``ce_in`` writes nothing in the
+SRAM models, so such a write shows only as an unknown enable. The text under
+Caveats below predates the ``clk_first`` order, which shows that start-up
+order to be a fault of release 1.0.
+
 Caveats
 -------
 

@@ -36,7 +36,7 @@ endef
 
 check_srams := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 
-.PHONY: checks check-scan check-four-state check-vt check-clock check-flat-timing \
+.PHONY: checks check-scan check-four-state check-four-state-clk-first check-vt check-clock check-flat-timing \
 	$(addprefix check-scan-,$(LEVELS)) $(addprefix check-vt-,$(LEVELS))
 
 # Every check, each failing while its inputs are missing (make -k runs them all)
@@ -70,14 +70,21 @@ check-scan-dpa_top: check-scan-dpa_tile
 
 # Four-state simulation of the top's RTL
 # FOUR_STATE_REPLACE takes pairs ORIGINAL=COPY, to run a changed copy of an RTL file.
+# FOUR_STATE_ORDER picks the power-up order: presetn_first, where rst_n is released
+# once presetn has acted, or clk_first, where rst_n is released before.
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_REPLACE ?=
+FOUR_STATE_ORDER ?= presetn_first
+FOUR_STATE_OUT ?= $(CHECK_DIR)/dpa_top/four_state$(if $(filter-out presetn_first,$(FOUR_STATE_ORDER)),_$(FOUR_STATE_ORDER))
 four_state_rtl = $(foreach file,$(call rtl_closure,dpa_top),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(FOUR_STATE_REPLACE))),$(file)))
 
 check-four-state:
 	RTL_FILES="$(four_state_rtl)" MODEL_FILES="$(wildcard macros/*.v)" SEED=$(FOUR_STATE_SEED) \
-	OUT=$(CHECK_DIR)/dpa_top/four_state PLATFORM_DIR=$(CHECK_PLATFORM) SIM_RUN="$(check_sim)" \
-	scripts/four_state/four_state.sh
+	ORDER=$(FOUR_STATE_ORDER) OUT=$(FOUR_STATE_OUT) PLATFORM_DIR=$(CHECK_PLATFORM) SIM_RUN="$(check_sim)" \
+	taskset -c $(CHECK_CPUS) scripts/four_state/four_state.sh
+
+check-four-state-clk-first:
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=clk_first
 
 # SLVT share of each level
 # VT_INPUT replaces the level's layout, for a DEF or netlist of your own.

@@ -204,6 +204,63 @@ module four_state_tb;
         end
     end
 
+    // Registers with a reset and SRAM macros, listed from the RTL by the check
+    // The SRAMs start with random contents, as in silicon, so that a register
+    // that loads an unwritten word is not taken for one that missed its reset.
+    int preload_state = 1;
+    `define PRELOAD(macro) foreach (macro.memory[word]) \
+        macro.memory[word] = {$random(preload_state), $random(preload_state), $random(preload_state), $random(preload_state)};
+
+    `include "reset_registers.svh"
+
+    initial
+        preload_memories();
+
+    // Sample ce_in and we_in of every SRAM at each rising clk edge after the
+    // first one at which the first clk reset reached the logic
+    int memory_checked [MEMORIES];
+    int memory_unknown [MEMORIES];
+
+    function automatic void sample_memory(int index, logic enable, logic write);
+        memory_checked[index]++;
+        if ($isunknown(enable) || $isunknown(write)) begin
+            if (memory_unknown[index] < 3)
+                $display("four_state: %s has ce_in %b and we_in %b at %0t ps",
+                         memory_names[index], enable, write, $time);
+            memory_unknown[index]++;
+        end
+    endfunction
+
+    always @(posedge clk)
+        if (clk_reset_edges > ACTED)
+            sample_memories();
+
+    // Sample every listed register at a checkpoint
+    // Checkpoints are the rising clk edges 2,500 cycles after both power-up
+    // resets are released, 1,500 cycles after the reset of rst_n alone and of
+    // presetn alone, and 600 cycles after the last two. The registers are read
+    // before they take the edge.
+    int register_misses [RESET_REGISTERS];
+    int checkpoint_misses = 0;
+    int checkpoints = 0;
+
+    function automatic void sample_register(int index, int width, int unknown_bits);
+        if (unknown_bits > 0) begin
+            checkpoint_misses++;
+            register_misses[index]++;
+            if (checkpoint_misses <= 10)
+                $display("four_state: %s has %0d of %0d bits unknown at %0t ps",
+                         register_names[index], unknown_bits, width, $time);
+        end
+    endfunction
+
+    task automatic check_registers(string moment);
+        checkpoint_misses = 0;
+        sample_registers();
+        checkpoints++;
+        $display("four_state: registers %s, %0d of %0d unknown", moment, checkpoint_misses, RESET_REGISTERS);
+    endtask
+
     // Reset both domains from power-up, then each alone in mid-traffic
     task automatic hold_clk_reset(int cycles);
         #($urandom_range(2 * CLK_HALF - 1));
@@ -224,48 +281,110 @@ module four_state_tb;
     endtask
 
     initial begin
+        string order;
         int failures;
+        int unknown_registers;
+        int unknown_by_block [string];
         int seed;
 
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
+        if (!$value$plusargs("order=%s", order))
+            order = "presetn_first";
 
-        // Release the resets apart, once both have acted
-        // Released before presetn has acted, rst_n lets the unknown APB request
-        // into the command queue count, where it stays until the next clk reset.
-        $display("four_state: both resets low from power-up");
-        fork
-            begin
-                repeat (20) @(posedge clk);
-                #300;
-                rst_n = 1'b1;
+        $display("four_state: both resets low from power-up, order %s", order);
+        if (order == "clk_first") begin
+            // Release rst_n after its four cycles, before presetn has acted
+            // The run shows nothing unless the APB request and the held access
+            // are still unknown then, so it fails if any of them is known.
+            repeat (4) @(posedge clk);
+            #300;
+            rst_n = 1'b1;
+            $display("four_state: rst_n released at %0t ps, before pclk edge %0d", $time, pclk_reset_edges + 1);
+            if (!$isunknown(dut.u_apb.request) || !$isunknown({dut.u_apb.access_address, dut.u_apb.access_write,
+                                                              dut.u_apb.access_data, dut.u_apb.access_strobe})) begin
+                $display("four_state: FAIL, the APB request or access was known when rst_n was released");
+                $finish;
             end
-            begin
-                repeat (5) @(posedge pclk);
-                #700;
-                presetn = 1'b1;
-            end
-        join
+            repeat (5 - pclk_reset_edges) @(posedge pclk);
+            #700;
+            presetn = 1'b1;
+        end else if (order == "presetn_first") begin
+            // Release the resets apart, once both have acted
+            // Released before presetn has acted, rst_n lets the unknown APB request
+            // through in the first release of the design (order clk_first).
+            fork
+                begin
+                    repeat (20) @(posedge clk);
+                    #300;
+                    rst_n = 1'b1;
+                end
+                begin
+                    repeat (5) @(posedge pclk);
+                    #700;
+                    presetn = 1'b1;
+                end
+            join
+        end else begin
+            $display("four_state: FAIL, no reset order %s", order);
+            $finish;
+        end
+        $display("four_state: both resets released at %0t ps", $time);
+
+        // Run, then reset each domain alone in mid-traffic
         repeat (2500) @(posedge clk);
+        check_registers("2500 cycles after power-up");
         hold_clk_reset(6);
         repeat (1500) @(posedge clk);
+        check_registers("1500 cycles after a reset of rst_n");
         hold_pclk_reset(5);
         repeat (1500) @(posedge clk);
+        check_registers("1500 cycles after a reset of presetn");
         hold_clk_reset(4);
         hold_pclk_reset(4);
         repeat (600) @(posedge clk);
+        check_registers("600 cycles after a reset of each");
 
+        // Judge the outputs, registers and SRAM enables
         failures = 0;
         foreach (names[index]) begin
             $display("four_state: %s, %0d edges sampled, %0d unknown", names[index], checked[index], unknown[index]);
             if (unknown[index] > 0 || checked[index] == 0)
                 failures++;
         end
+        unknown_registers = 0;
+        foreach (register_names[index])
+            if (register_misses[index] > 0) begin
+                string block = register_names[index];
+                if (unknown_registers < 20)
+                    $display("four_state: %s unknown at %0d of %0d checkpoints",
+                             register_names[index], register_misses[index], checkpoints);
+                foreach (register_names[index][character])
+                    if (register_names[index][character] == ".") begin
+                        block = register_names[index].substr(0, character - 1);
+                        break;
+                    end
+                unknown_by_block[block]++;
+                unknown_registers++;
+            end
+        foreach (unknown_by_block[block])
+            $display("four_state: %s holds %0d unknown", block, unknown_by_block[block]);
+        failures += unknown_registers;
+        foreach (memory_names[index]) begin
+            if (memory_unknown[index] > 0 || memory_checked[index] == 0) begin
+                $display("four_state: %s enables unknown at %0d of %0d edges",
+                         memory_names[index], memory_unknown[index], memory_checked[index]);
+                failures++;
+            end
+        end
+        $display("four_state: %0d checkpoints, %0d of %0d registers unknown at one or more",
+                 checkpoints, unknown_registers, RESET_REGISTERS);
+        $display("four_state: SRAM enables of %0d macros sampled at %0d edges", MEMORIES, memory_checked[0]);
         $display("four_state: %0d result beats, %0d APB accesses", results, apb_accesses);
         if (failures == 0)
             $display("four_state: PASS");
         else
-            $display("four_state: FAIL, %0d outputs unknown or never sampled", failures);
+            $display("four_state: FAIL, %0d outputs, registers or SRAMs unknown or never sampled", failures);
         $finish;
     end
 
