@@ -650,6 +650,160 @@ module dpa_tb;
     end
   endfunction
 
+  // Underflow boundary cases
+  // Only groups 62 and 63 hold products, so each result is formed in the last add of its pass. Row m
+  // uses elements 2m and 2m + 1 of both groups, where A holds 128 and 2^-9, and the block scales make a
+  // unit of 2^(-125 - m) for the B element at 2m. The B element at 2m + 1 adds 2^-16 units for each of
+  // its own, so one group spans the 25 bits of a tie just below 2^-126.
+  typedef struct {
+    real first;
+    real tiny;
+  } boundary_group_t;
+
+  function automatic boundary_group_t group_of(real first, real tiny = 0.0);
+    boundary_group_t group;
+    group.first = first;
+    group.tiny = tiny;
+    return group;
+  endfunction
+
+  // Pick the case of a result
+  // Row m of lane l in tile t has shape 4((l + t) mod 4) + (m + t) mod 4 at binade m, negated in tiles 4
+  // to 7. Every tile then sees all sixteen shapes, and every shape meets each binade in both signs.
+  function automatic void boundary_case(int m, int n, output int shape, output bit negative);
+    int lane = n / 8, tile = n % 8;
+    shape = 4 * ((lane + tile) % 4) + (m + tile) % 4;
+    negative = tile >= 4;
+  endfunction
+
+  // Give the B elements of a shape in group 62 (half 0) or 63 (half 1)
+  function automatic boundary_group_t boundary_group(int shape, int half);
+    boundary_group_t none = group_of(0.0);
+    case (shape)
+      0: return half == 1 ? group_of(1.0) : none;
+      1: return half == 1 ? group_of(-1.0) : none;
+      2: return half == 1 ? group_of(1.5) : none;
+      3: return half == 1 ? group_of(-1.75) : none;
+      4: return half == 1 ? group_of(2.0, -power_of_two(-7)) : none;
+      5: return half == 1 ? group_of(2.0, -power_of_two(-8)) : none;
+      6: return half == 1 ? group_of(2.0, -3.0 * power_of_two(-8)) : none;
+      7: return half == 1 ? group_of(2.0, -256.0) : none;
+      8: return half == 1 ? group_of(1.0, 256.0) : none;
+      9: return half == 1 ? group_of(1.0, power_of_two(-7)) : none;
+      10: return group_of(1.0);
+      11: return half == 0 ? group_of(1.5) : group_of(0.75);
+      12: return half == 0 ? group_of(4.0) : group_of(-2.5);
+      13: return half == 0 ? group_of(4.0) : group_of(-2.0, -power_of_two(-8));
+      14: return half == 0 ? group_of(4.0) : group_of(-3.0);
+      default: return half == 0 ? group_of(1.0) : group_of(0.0, -power_of_two(-8));
+    endcase
+  endfunction
+
+  // Give the rounded sum of a shape in units
+  // Shapes 10, 11 and 15 open with a group that flushes at binades 2 and 3.
+  function automatic real boundary_units(int shape, int binade, bit bf16);
+    case (shape)
+      0: return 1.0;
+      1: return -1.0;
+      2: return 1.5;
+      3: return -1.75;
+      4: return bf16 ? 2.0 : 2.0 - power_of_two(-23);
+      5: return 2.0;
+      6: return bf16 ? 2.0 : 2.0 - power_of_two(-22);
+      7: return bf16 ? 2.0 : 2.0 - power_of_two(-8);
+      8: return bf16 ? 1.0 : 1.0 + power_of_two(-8);
+      9: return bf16 ? 1.0 : 1.0 + power_of_two(-23);
+      10: return binade < 2 ? 2.0 : 1.0;
+      11: return binade < 2 ? 2.25 : 0.75;
+      12: return 1.5;
+      13: return 2.0;
+      14: return 1.0;
+      default: return binade < 2 ? (bf16 ? 1.0 : 1.0 - power_of_two(-24)) : -power_of_two(-24);
+    endcase
+  endfunction
+
+  function automatic void boundary_operands(a_content a, b_content b);
+    for (int m = 0; m < 4; m++) begin
+      a.scale[m][15] = 8'(3 - m);
+      for (int g = 62; g < 64; g++) begin
+        a.set_element(0, m, 8 * g + 2 * m, {8'd0, e4m3_of(128.0)});
+        a.set_element(0, m, 8 * g + 2 * m + 1, {8'd0, e4m3_of(power_of_two(-9))});
+      end
+    end
+    for (int n = 0; n < 32; n++) begin
+      b.scale[n][15] = 8'd119;
+      for (int m = 0; m < 4; m++) begin
+        int shape;
+        bit negative;
+        boundary_case(m, n, shape, negative);
+        for (int half = 0; half < 2; half++) begin
+          boundary_group_t group = boundary_group(shape, half);
+          real sign = negative ? -1.0 : 1.0;
+          int k = 8 * (62 + half) + 2 * m;
+          b.set_element(0, k, n, {8'd0, e4m3_of(sign * group.first)});
+          b.set_element(0, k + 1, n, {8'd0, e4m3_of(sign * group.tiny)});
+        end
+      end
+    end
+  endfunction
+
+  // Flush sums below 2^-126 to +0
+  function automatic void boundary_sums(bit bf16, int columns, ref logic [127:0] want [$], output int flushed,
+                                        output int lowest);
+    real normal = power_of_two(-126);
+    want.delete();
+    flushed = 0;
+    lowest = 0;
+    for (int n = 0; n < columns; n++) begin
+      logic [127:0] beat;
+      for (int m = 0; m < 4; m++) begin
+        int shape;
+        bit negative;
+        real value;
+        boundary_case(m, n, shape, negative);
+        value = boundary_units(shape, m, bf16) * power_of_two(-125 - m);
+        if (negative) value = -value;
+        if (value > -normal && value < normal) begin
+          flushed++;
+          value = 0.0;
+        end else if (value > -2.0 * normal && value < 2.0 * normal) begin
+          lowest++;
+        end
+        beat[32*m +: 32] = fp32_of(value);
+      end
+      want.push_back(beat);
+    end
+  endfunction
+
+  // Run the underflow boundary on A1 and B0
+  // The RNE passes are held to the closed-form sums, the stochastic ones to the model alone.
+  task automatic underflow_boundary(int stream);
+    a_content a = new();
+    b_content b = new();
+    fill_beat_t beats [$];
+    logic [127:0] want [$];
+    int perm [64];
+    int first, flushed, lowest;
+    routing::identity(perm);
+    boundary_operands(a, b);
+    a.add_beats(1, beats);
+    b.add_beats(0, perm, beats);
+    queue_beats(beats);
+    first = board.passes.size();
+    send(commands::make(1, 0, 0, 0, .stream(stream)));
+    send(commands::make(1, 0, 0, 0, .acc_bf16(1), .stream(stream)));
+    send(commands::make(1, 0, 0, 0, .stochastic(1), .stream(stream)));
+    send(commands::make(1, 0, 1, 1, .acc_bf16(1), .stochastic(1), .stream(stream)));
+    wait_passes_done();
+    for (int bf16 = 0; bf16 < 2; bf16++) begin
+      string format = bf16 ? "BF16" : "FP32";
+      boundary_sums(bf16, board.beats_per_pass, want, flushed, lowest);
+      board.check_known(first + bf16, want, $sformatf("underflow boundary, %s accumulator", format));
+      note($sformatf("underflow boundary, %s accumulator: %0d results flushed to +0, %0d in the lowest normal binade",
+                     format, flushed, lowest));
+    end
+  endtask
+
   // Run E4M3 passes
   task automatic test_fp8_e4m3();
     int streams [$];
@@ -691,6 +845,7 @@ module dpa_tb;
                             : {DR6_OVERFLOW_NEGATIVE, DR6_OVERFLOW_NEGATIVE, DR6_OVERFLOW_POSITIVE, DR6_OVERFLOW_POSITIVE});
     board.check_known(dr6_pass, want, "largest E4M3 products");
     note("largest E4M3 products checked against their known sums");
+    underflow_boundary(streams[1]);
     check_quiet_status("after the FP8 passes");
   endtask
 
