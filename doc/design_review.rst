@@ -169,6 +169,98 @@ Layout findings are covered by runs of the flow.
        unchanged. ``STATUS`` shows which patterns are in use.
      - patterns
 
+Reset interlock, release 1.1
+----------------------------
+
+Release 1.1 adds an interlock between the two resets as a functional ECO on
+release 1.0's routed top. The change was reviewed as the plan was: against
+the requirements, the plan and the changed sections alone, by working the
+power-up orders, each reset alone at every phase of the handshake, an access
+in the first cycle after each release, both resets together with an access
+in flight, and scan capture, cycle by cycle. DR-20 is the fault that the
+change removes. DR-21 to DR-27 are the review's findings, with the fixes now
+in the plan, *ALMADA-DPA interface* and the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Release 1.0 at power-up with ``rst_n`` released after four clk cycles,
+       while ``pclk`` had seen one edge: the clk side saw the undefined
+       ``request`` and carried out an access with the undefined held address
+       and data, writing a seed or pattern register that no access wrote.
+     - Serious
+     - ``requests_enabled``, cleared by the clk reset and set once
+       ``presetn`` is seen high through a second synchronizer, gates the
+       clk side's request. The resets may then be released in either order.
+     - four-state check with ``rst_n`` released first (fails on release 1.0,
+       passes on 1.1); reset_clk and reset_apb power-up cases
+   * - DR-21
+     - ``presetn`` going low at the pin 4.9 ns after ``rst_n``, or reaching
+       the new synchronizer through the 5 ns bound of the resets, arrived
+       after the clk domain left reset. ``requests_enabled`` was then set from
+       a stale high, and the undefined request was carried out.
+     - Serious
+     - The path from ``presetn`` into its clk synchronizer is bounded to one
+       clk period, and the interface asks for ``presetn`` low at least one
+       clk cycle before ``rst_n`` is released.
+     - sign-off timing of the ECO (the bound is a constraint of the patched
+       copy); four-state check with ``rst_n`` released first
+   * - DR-22
+     - ``rst_n`` alone while the acknowledge was in flight, in a handshake
+       whose acknowledge the clk reset clears: the access was carried out a
+       second time.
+     - Moderate
+     - None in the design, whose acknowledge has no reset and stays high
+       through a clk reset. The plan and the interface now say so.
+     - reset_clk (``rst_n`` alone at each phase of the handshake)
+   * - DR-23
+     - The extra cycle of a waiting access after a clk reset was stated only
+       against release 1.0, and the plan said that either reset alone
+       behaved as before.
+     - Minor
+     - The interface gives the edge at which a waiting access is taken, and
+       the plan names the extra cycle.
+     - reset_clk (the waiting access is carried out once); the latency
+       itself is not measured
+   * - DR-24
+     - The port table called the resets' assertion asynchronous, while every
+       register resets synchronously behind a synchronizer, so a reset with
+       its clock stopped has no effect.
+     - Minor
+     - The port table and the integration notes say that the clock must run
+       while a reset is low.
+     - no test (a statement of use)
+   * - DR-25
+     - The release of ``presetn`` rests on the pclk domain having cleared
+       ``request`` before the clk side sees the pin rise, and the plan did not
+       show the margin.
+     - Minor
+     - The plan gives the argument: ``request`` clears at least one ``pclk``
+       cycle before the rise, and the clk side uses the rise through a
+       register three edges later.
+     - four-state check; reset_apb power-up cases at several spacings
+   * - DR-26
+     - The plan did not say how the three new flops are scanned.
+     - Minor
+     - They are scan flops on the chain of the request synchronizer, with
+       the new synchronizer's first stage feeding only its second stage.
+     - scan shift check on the ECO's netlist; sign-off crossings
+   * - DR-27
+     - A counter write split by a clk reset (``SEED_LOW`` before it,
+       ``SEED_HIGH`` after) writes a cleared low word, while the interface
+       said only that seed counters are kept.
+     - Minor
+     - The interface says that a clk reset clears ``SEED_SELECT`` and the
+       staged word, so such a write must start again.
+     - no test (release 1.0 behaviour, now stated)
+
 Checked and held
 ----------------
 

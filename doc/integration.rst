@@ -196,14 +196,16 @@ Resets
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
 active low. Each passes a two-stage synchronizer inside the block, so it may
-be asserted and released without regard to its clock. The system must keep
-this order:
-
-* At power-up, assert both resets together.
-* Hold each reset low for at least four cycles of its own clock.
-* Release ``rst_n`` no earlier than three ``pclk`` edges after ``presetn``
-  went low. A clk domain released before the pclk domain has cleared its APB
-  request can take an undefined request.
+be asserted and released without regard to its clock, but its clock must
+run while it is low. At power-up, assert both resets together and hold each
+low for at least four cycles of its own clock, with ``presetn`` low at least
+one ``clk`` cycle before ``rst_n`` is released. The two may then be released
+in either order and at any spacing, for example by a reset controller that
+releases each domain on its own clock.
+The clk domain waits for ``presetn`` to be released before it carries out an
+APB access, so no access made before the pclk domain's reset is carried out.
+Release 1.0 required ``rst_n`` to be released no earlier than three ``pclk``
+edges after ``presetn`` went low, and release 1.1 removes that rule.
 
 After power-up either reset may be asserted alone at any time. A reset of
 the clk domain alone empties the command queue, abandons the running pass and

@@ -27,24 +27,34 @@ Clocks and resets
      - Compute clock, 850 MHz (1.176 ns). Every port except APB is timed on it.
    * - ``rst_n``
      - in
-     - Reset of the clk domain, active low, asynchronous assertion.
+     - Reset of the clk domain, active low, asynchronous at the pin.
    * - ``pclk``
      - in
      - APB clock, 200 MHz, asynchronous to ``clk``.
    * - ``presetn``
      - in
-     - Reset of the pclk domain, active low, asynchronous assertion.
+     - Reset of the pclk domain, active low, asynchronous at the pin.
 
-Each reset passes a two-stage synchronizer in its own domain. A domain is in
-reset from the first ``clk`` (or ``pclk``) edge at which its synchronized
-reset is low until the edge at which it is high again. Hold a reset low for at
-least four cycles of its clock.
+Each reset passes a two-stage synchronizer in its own domain and resets the
+registers behind it synchronously, so its clock must run while it is low. A
+domain is in reset from the first ``clk`` (or ``pclk``) edge at which its
+synchronized reset is low until the edge at which it is high again. Hold a
+reset low for at least four cycles of its clock.
 
-At power-up, assert both resets together and release ``rst_n`` no earlier
-than three ``pclk`` edges after ``presetn`` went low. The clk domain acts on
-the APB request only once the pclk domain has cleared it, so a clk domain
-released first can take an undefined request. After power-up either reset may
-be asserted alone at any time.
+At power-up, assert both resets together and hold each low for at least four
+cycles of its own clock. ``presetn`` must be low at least one ``clk`` cycle
+before ``rst_n`` is released. The resets may then be released in either
+order and at any spacing. After power-up either reset may be asserted alone
+at any time.
+
+The clk domain carries out an APB access only once it has seen ``presetn``
+high since its own reset ended. For this, ``presetn`` passes a second
+two-stage synchronizer into the clk domain. At power-up the pclk domain's
+request and held access are undefined until ``presetn`` has acted, so a clk
+domain released first waits until ``presetn`` is released, and carries out
+no access that was made before the pclk domain's reset. Release 1.0 lacked
+this interlock, and required ``rst_n`` to be released no earlier than three
+``pclk`` edges after ``presetn`` went low.
 
 While the clk domain is in reset, ``fill_ready``, ``cmd_ready`` and
 ``res_valid`` are low, so no fill beat or command is accepted and no result is
@@ -60,7 +70,15 @@ A reset of the clk domain alone has these effects:
   permutation.
 * Seed counters are kept, since they are held in an SRAM.
 * An APB access that is waiting on the clk domain stays waiting and is
-  carried out after the reset ends.
+  carried out after the reset ends, once the clk domain has seen ``presetn``
+  high. With ``presetn`` high throughout, the access is taken at the second
+  ``clk`` edge at which the synchronized reset is high (the first in release
+  1.0).
+* An access that the clk domain had already carried out before the reset is
+  not carried out again, because its acknowledge is kept through the reset.
+* ``SEED_SELECT`` returns to 0, and the staged low word and the kept high
+  word are cleared. A counter write that a clk reset interrupts must start
+  again with ``SEED_LOW``.
 
 A reset of the pclk domain alone has these effects:
 

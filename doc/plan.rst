@@ -474,8 +474,11 @@ Clocks, resets and modes
 
 The two clocks meet in one place, the APB slave's four-phase request and
 acknowledge handshake into the clk domain. A four-phase handshake is used
-because it survives a reset of either domain alone (DR-11). No other signal
-crosses between the clocks.
+because it survives a reset of either domain alone (DR-11). The acknowledge
+has no reset, so a clk reset never lowers it under a raised request and an
+access already carried out is not carried out again (DR-22). Besides the
+handshake, only the ``presetn`` pin enters the clk domain, through its own
+synchronizer (DR-20).
 
 The resets ``rst_n`` (clk domain) and ``presetn`` (pclk domain) are active low
 and asynchronous at the pins. Each passes a two-stage synchronizer in its own
@@ -485,6 +488,34 @@ registered copy of the synchronized clk reset. A domain is in reset while its
 synchronized reset is asserted, and that signal forces every ready output of
 the domain low. The effects of each reset alone are given in *ALMADA-DPA
 interface*, section Clocks and resets.
+
+The clk side of the APB slave takes a request only while ``requests_enabled``
+is set (DR-20). The clk reset clears it, and it is set once ``presetn``,
+passed through a second ``dpa_sync`` into the clk domain, is seen high. At
+power-up the pclk domain's ``request`` and held access are undefined until
+``presetn`` has acted, and a clk domain released before that could carry out
+an access that nobody made. With the interlock the resets may be released in
+either order. A reset of either domain alone after power-up behaves as
+before, since ``presetn`` is then high and ``requests_enabled`` stays set
+through a pclk reset, except that an access waiting across a clk reset is
+taken one ``clk`` cycle later (DR-23). Release 1.0 lacked the interlock, and
+asked the system to release ``rst_n`` no earlier than three ``pclk`` edges
+after ``presetn`` went low. Release 1.1 adds it as a functional ECO on
+release 1.0's routed top (*ALMADA-DPA integration notes*, section Resets).
+
+The interlock rests on two orderings. At power-up, ``requests_enabled`` takes
+the synchronized ``presetn`` at the second clk edge after ``rst_n``'s release
+reaches its synchronizer, so ``presetn``'s low must have reached its clk
+synchronizer one clk cycle before. Both pins are bounded to one clk period
+into that domain, and the interface asks for ``presetn`` low at least one
+``clk`` cycle before ``rst_n`` is released (DR-21). At the release of
+``presetn``, the pclk domain has cleared ``request`` at its third edge in
+reset, at least one ``pclk`` cycle before the pin rises, and the clk side
+sees the rise two clk edges later and uses it through a register one edge
+after that. The request synchronizer has long shown the cleared request by
+then (DR-25). The three new flops are scan flops on chain 32, beside the
+request synchronizer, with the presetn synchronizer's first stage feeding
+only its second stage (DR-26).
 
 Clock gates sit behind a wrapper (``dpa_clock_gate``). Every clock gate is
 open while its domain is in reset, so that gated registers see the clock edges
@@ -867,7 +898,10 @@ scan ports (``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``) are
 timed on ``clk`` with 250 ps outside the block. That leaves a chain end about
 890 ps at the functional clock to cross the die to or from a tile.
 ``rst_n`` and ``presetn`` are asynchronous, and their paths into the
-synchronizers are bounded to one period of their own clock.
+synchronizers are bounded to one period of their own clock. The path of
+``presetn`` into its clk synchronizer is bounded to one clk period, like
+``rst_n``'s, since the interlock needs its low to arrive before the clk
+domain leaves reset (DR-21).
 
 Power and IR drop
 -----------------
