@@ -19,12 +19,27 @@ RUN_SECONDS = 300
 FAIL_WORDS = ("BENCH FAIL", "%Error", "$error", "Assertion failed", "%Fatal")
 
 
+def read_config(path):
+    # Take the included files' tables too, as sign-off adds them up
+    config = tomllib.loads((ROOT / path).read_text())
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    for include in includes:
+        for key, value in read_config(include).items():
+            if isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = value + config[key]
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def load_design(path, signoff, extra):
     design = json.loads((ROOT / path).read_text())
     bench = design["bench"]
     models = []
     if signoff != "none":
-        config = tomllib.loads((ROOT / signoff).read_text())
+        config = read_config(signoff)
         models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
         if extra:
             benches = config.get("extra_bench", [])
