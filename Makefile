@@ -43,7 +43,7 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim4 sim-tile equiv signoff views ci model-check docs
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff views ci model-check docs
 all: synth-all
 
 # Synthesis
@@ -80,6 +80,10 @@ $(addprefix lint-,$(LEVELS)): lint-%:
 sim:
 	python3 tb/run.py
 
+# The same runs on the patched copy of release 1.1
+sim-eco: eco-source
+	python3 tb/run.py --design eco/dpa_top.json --signoff signoff/dpa_top-eco.toml --out build/tb-eco
+
 # The same runs in the four-state simulator
 sim4:
 	python3 tb/run.py --four-state
@@ -99,20 +103,23 @@ $(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
 
 # Layout
 include $(wildcard flow/layout.mk)
+include flow/dpa_top-eco/config.mk
 include scripts/checks.mk
 
 # Sign-off, every level in order
-# Both layouts are rebuilt from this checkout first, ECOs included. Every
-# level and the project's own checks run even when one fails, and the target
-# fails if any did.
-# SIGNOFF_FLAGS passes options to both runs, such as --release or --record.
+# Both layouts and the functional ECO on release 1.0's top are rebuilt from
+# this checkout first. Every configuration and the project's own checks run
+# even when one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: tile-views top-views
+signoff: tile-views top-views eco-views
 	status=0; \
 	signoff run signoff/dpa_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dpa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dpa_top-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # Reference model self-check
@@ -131,7 +138,9 @@ ci:
 	scripts/ci.sh
 
 # Hand-off set of both levels, with stand-alone constraints and the block's clock report
+# The top is release 1.1's, the functional ECO on release 1.0's routed top.
 HANDOFF_DIR := $(BUILD)/handoff
-views: tile-views top-views
+views: tile-views eco-views
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	TOP_VIEWS=$(eco_views) TOP_FINAL=$(eco_final) TOP_STAGE=../$(ECO_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
