@@ -219,7 +219,8 @@ in the plan, *ALMADA-DPA interface* and the ECO.
      - Moderate
      - None in the design, whose acknowledge has no reset and stays high
        through a clk reset. The plan and the interface now say so.
-     - reset_clk (``rst_n`` alone at each phase of the handshake)
+     - reset_clk (``rst_n`` alone in mid-traffic with APB accesses in
+       flight); the phase of each reset is not swept
    * - DR-23
      - The extra cycle of a waiting access after a clk reset was stated only
        against release 1.0, and the plan said that either reset alone

@@ -99,20 +99,25 @@ $(addprefix check-vt-,$(LEVELS)): check-vt-%:
 # The whole block is timed flat once the top is routed and its sign-off run has
 # written the final netlists and parasitics. Until then the tile is timed alone
 # from its clock tree database, with parasitics estimated from placement.
+# SIGNOFF_TOP names the top's sign-off run, and CHECK_CONSTRAINTS the folder
+# of its constraints, for another build of the top such as the functional ECO.
 SIGNOFF_OUT := $(BUILD)/signoff
-flat_inputs := $(SIGNOFF_OUT)/dpa_top/layout/final.v $(SIGNOFF_OUT)/dpa_top/parasitics/CORNER.spef \
+SIGNOFF_TOP ?= dpa_top
+CHECK_CONSTRAINTS ?= constraints
+flat_inputs := $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/CORNER.spef \
 	$(SIGNOFF_OUT)/dpa_tile/layout/final.v $(SIGNOFF_OUT)/dpa_tile/parasitics/CORNER.spef
-flat_environment = TOP=dpa_top BLOCK=dpa_tile \
-	TOP_NETLIST=$(SIGNOFF_OUT)/dpa_top/layout/final.v TOP_SPEF_PATTERN=$(SIGNOFF_OUT)/dpa_top/parasitics/CORNER.spef \
+flat_environment = TOP=dpa_top BLOCK=dpa_tile CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	TOP_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v \
+	TOP_SPEF_PATTERN=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/CORNER.spef \
 	BLOCK_NETLIST=$(SIGNOFF_OUT)/dpa_tile/layout/final.v BLOCK_SPEF_PATTERN=$(SIGNOFF_OUT)/dpa_tile/parasitics/CORNER.spef
 CLOCK_CORNERS ?= SS FF
-CLOCK_LEVEL ?= $(if $(wildcard $(SIGNOFF_OUT)/dpa_top/layout/final.v),block,tile)
+CLOCK_LEVEL ?= $(if $(wildcard $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v),block,tile)
 clock_limits = INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) TILE_SKEW_LIMIT_PS=$(TILE_SKEW_LIMIT_PS) \
 	BLOCK_SKEW_LIMIT_PS=$(BLOCK_SKEW_LIMIT_PS)
 
 check-clock:
 ifeq ($(CLOCK_LEVEL),block)
-	$(clock_limits) $(flat_environment) INPUTS="$(flat_inputs)" SDC=constraints/dpa_top.func.sdc \
+	$(clock_limits) $(flat_environment) INPUTS="$(flat_inputs)" SDC=$(CHECK_CONSTRAINTS)/dpa_top.func.sdc \
 	OUT=$(CHECK_DIR)/dpa_top/clock CLOCK_CORNERS="$(CLOCK_CORNERS)" \
 	PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	scripts/clock_report.sh
@@ -133,3 +138,24 @@ check-flat-timing:
 	$(flat_environment) TIMING_MODES="$(TIMING_MODES)" TIMING_CORNERS="$(TIMING_CORNERS)" \
 	OUT=$(CHECK_DIR)/dpa_top/flat_timing PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) \
 	LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flat_timing/flat_timing.sh
+
+# The same checks on release 1.1's top, the functional ECO on release 1.0's
+# Scan, SLVT share, clock and flat timing read the ECO's database and its
+# sign-off run, and the four-state check runs the patched RTL in both orders.
+ECO_CHECK_DIR := $(BUILD)/checks-eco
+eco_rtl_replace = $(foreach file,$(call rtl_closure,dpa_top),$(file)=$(eco_source)/$(file))
+eco_check_settings = CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_TOP=$(ECO_LEVEL) CHECK_CONSTRAINTS=$(eco_constraints)
+
+.PHONY: checks-eco
+checks-eco: $(call eco_stamp,source)
+	status=0; \
+	$(MAKE) --no-print-directory check-scan-dpa_top LEVEL=dpa_top SCAN_NETLIST=$(eco_final)/dpa_top.v \
+	  $(eco_check_settings) || status=1; \
+	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(eco_final)/dpa_top.def || status=1; \
+	for order in presetn_first clk_first; do \
+	  $(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=$$order FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	    $(eco_check_settings) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-clock $(eco_check_settings) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing $(eco_check_settings) || status=1; \
+	exit $$status

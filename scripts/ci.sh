@@ -34,18 +34,23 @@ step() {
 }
 
 # Run the independent groups side by side
-# The two function checks each build the bench and draw mutants, and the layout
+# The two function checks each build the bench and draw mutants, the ECO's
+# check runs the bench on the patched copy of the sources, and the layout
 # group synthesizes, places and proves the tile, then checks the top's
 # constraints and its floorplan on the placed tile's abstract. They share no
 # build folder.
 rm -f "$logs"/*.verdict
-steps="model docs tile-function top-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
+steps="model docs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
 (
   step model make -s model-check
   step docs make -s docs
 ) &
 step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants &
 step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,coverage,mutants &
+(
+  step eco-source make eco-source
+  step eco-function signoff_step eco-function signoff/dpa_top-eco.toml --only lock,design,bench
+) &
 (
   step tile-layout make layout-ci THREADS="$threads"
   step tile-equivalence make equiv LEVEL=dpa_tile THREADS="$threads" NETLIST=build/dpa_tile/place/dpa_tile.v

@@ -17,7 +17,8 @@ fail() {
 
 # Time the final database with each file in a session of its own
 time_with() {
-  DESIGN=$level PLATFORM_DIR=$PLATFORM_DIR LAYOUT_THREADS=1 SDC=constraints/$level.func.sdc VIEW_STAGE=final \
+  DESIGN=$level PLATFORM_DIR=$PLATFORM_DIR LAYOUT_THREADS=1 SDC=${CONSTRAINTS:-constraints}/$level.func.sdc \
+    VIEW_STAGE=${STAGE:-final} \
     VIEW_DIR=$view_dir VIEW=timing MODE=$mode CORNER=$corner TIMING_SDC=$1 \
     $LAYOUT_RUN flow/common/views.tcl 2>&1 | grep '^views: timing' | tail -n 1
 }

@@ -13,13 +13,32 @@ fail() {
   exit 1
 }
 
+# Folders of each level's views and final database
+# TOP_VIEWS, TOP_FINAL, TOP_STAGE and TOP_CONSTRAINTS name another build of
+# the top, such as a functional ECO on the released one. TOP_STAGE is read
+# from the top's own folder.
+views_of() {
+  if [ "$1" = dpa_top ]; then echo "${TOP_VIEWS:-$BUILD/dpa_top/views}"; else echo "$BUILD/$1/views"; fi
+}
+final_of() {
+  if [ "$1" = dpa_top ]; then echo "${TOP_FINAL:-$BUILD/dpa_top/final}"; else echo "$BUILD/$1/final"; fi
+}
+stage_of() {
+  if [ "$1" = dpa_top ]; then echo "${TOP_STAGE:-final}"; else echo final; fi
+}
+constraints_of() {
+  if [ "$1" = dpa_top ]; then echo "${TOP_CONSTRAINTS:-constraints}"; else echo constraints; fi
+}
+export -f stage_of constraints_of
+export TOP_STAGE TOP_CONSTRAINTS
+
 # Copy the built views and the final database of each level
 for level in dpa_tile dpa_top; do
-  views=$BUILD/$level/views
+  views=$(views_of $level)
   out=$OUT/$level
   rm -rf "$out"
   mkdir -p "$out"
-  files="$views/$level.v $views/$level.lef $views/$level.gds $BUILD/$level/final/$level.odb"
+  files="$views/$level.v $views/$level.lef $views/$level.gds $(final_of $level)/$level.odb"
   for corner in $corners; do
     files="$files $views/${level}_$corner.lib $views/${level}_$corner.spef"
   done
@@ -38,13 +57,14 @@ for level in dpa_tile dpa_top; do
     done
   done
 done > "$OUT/sessions.txt"
-xargs -P "$jobs" -L 1 sh -c 'DESIGN=$0 PLATFORM_DIR=$PLATFORM_DIR LAYOUT_THREADS=1 SDC=constraints/$0.func.sdc \
-  VIEW_STAGE=final VIEW_DIR=$OUT/$0 VIEW=sdc MODE=$1 CORNER=$2 $LAYOUT_RUN flow/common/views.tcl \
+xargs -P "$jobs" -L 1 bash -c 'DESIGN=$0 PLATFORM_DIR=$PLATFORM_DIR LAYOUT_THREADS=1 SDC=$(constraints_of $0)/$0.func.sdc \
+  VIEW_STAGE=$(stage_of $0) VIEW_DIR=$OUT/$0 VIEW=sdc MODE=$1 CORNER=$2 $LAYOUT_RUN flow/common/views.tcl \
   > $OUT/$0/sdc_$1_$2.log 2>&1; grep "^views: wrote" $OUT/$0/sdc_$1_$2.log' < "$OUT/sessions.txt"
 
 # Compare each written file with its source files on the final database
 export PLATFORM_DIR LAYOUT_RUN
-xargs -P "$jobs" -L 1 sh -c 'scripts/compare_sdc.sh $0 $1 $2 constraints/$0.$1.sdc $OUT/$0/$0.$1.$2.sdc $OUT/$0' \
+xargs -P "$jobs" -L 1 bash -c 'STAGE=$(stage_of $0) CONSTRAINTS=$(constraints_of $0) \
+  scripts/compare_sdc.sh $0 $1 $2 $(constraints_of $0)/$0.$1.sdc $OUT/$0/$0.$1.$2.sdc $OUT/$0' \
   < "$OUT/sessions.txt" | tee "$OUT/compare_sdc.txt"
 expected=$(wc -l < "$OUT/sessions.txt")
 passed=$(grep -c '^compare_sdc: PASS' "$OUT/compare_sdc.txt")
@@ -56,7 +76,7 @@ rm -rf "$OUT/clock"
 TOP=dpa_top BLOCK=dpa_tile TOP_NETLIST=$OUT/dpa_top/dpa_top.v TOP_SPEF_PATTERN=$OUT/dpa_top/dpa_top_CORNER.spef \
   BLOCK_NETLIST=$OUT/dpa_tile/dpa_tile.v BLOCK_SPEF_PATTERN=$OUT/dpa_tile/dpa_tile_CORNER.spef \
   INPUTS="$OUT/dpa_top/dpa_top.v $OUT/dpa_top/dpa_top_CORNER.spef $OUT/dpa_tile/dpa_tile.v $OUT/dpa_tile/dpa_tile_CORNER.spef" \
-  SDC=constraints/dpa_top.func.sdc OUT=$OUT/clock CLOCK_CORNERS="SS FF" THREADS=$THREADS \
+  SDC=$(constraints_of dpa_top)/dpa_top.func.sdc OUT=$OUT/clock CLOCK_CORNERS="SS FF" THREADS=$THREADS \
   scripts/clock_report.sh > "$OUT/clock.log" 2>&1
 grep -h '^clock_report: [A-Z][A-Z] ' "$OUT"/clock/clock_*.log > "$OUT/dpa_top/dpa_top.clock.rpt"
 tail -n 1 "$OUT/clock.log"

@@ -28,7 +28,7 @@ for mode in $TIMING_MODES; do
     log="$OUT/${mode}_$corner.log"
     echo "flat_timing: $mode at $corner"
     start=$SECONDS
-    MODE=$mode CORNER=$corner SDC=constraints/$TOP.$mode.sdc \
+    MODE=$mode CORNER=$corner SDC=${CONSTRAINTS:-constraints}/$TOP.$mode.sdc \
       TOP_SPEF=${TOP_SPEF_PATTERN//CORNER/$corner} BLOCK_SPEF=${BLOCK_SPEF_PATTERN//CORNER/$corner} \
       $LAYOUT_RUN scripts/flat_timing/flat_timing.tcl 2>&1 | tee "$log" | grep --line-buffered -E '^(load|flat_timing):'
     status=${PIPESTATUS[0]}
