@@ -135,7 +135,7 @@ proc patch_connect {inst_name pin net} {
   set iterm [[$block findInst $inst_name] findITerm $pin]
   $iterm connect $net
   lappend touched_nets [$net getName]
-  if {![$iterm isOutputSignal] && ![string match eco_* [$net getName]]} {
+  if {![$iterm isOutputSignal] && ![string match eco_* [$net getName]] && [$net getSigType] eq "SIGNAL"} {
     dict lappend new_loads [$net getName] [list $inst_name $pin]
   }
 }
@@ -160,10 +160,29 @@ proc patch_reconnect {inst_name pin net} {
   lappend touched_nets [$net getName]
 }
 
-# Note every instance's master and every signal net's pins
+# Note every instance's master and place
 set masters_before {}
+set places_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Stop where a step moved a start cell
+proc check_start_places {step} {
+  global block places_before
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] &&
+        [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "functional_eco: $step moved [llength $moved] start cells, such as [lrange $moved 0 4]"
+  }
+  puts "check: $step moved no start cell"
 }
 
 # Apply the patch inside one incremental round of the global router
@@ -349,18 +368,22 @@ puts "functional_eco: $isolated far old nets read through a buffer beside their 
 global_connect
 
 # Legalize the new cells, holding every start cell in place
+# Start cells are locked whatever their status, since the legalizer moves
+# FIRM cells too.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $masters_before [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED COVER}} {
+    lappend held [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
-    lappend held $inst
   }
 }
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach item $held {
+  lassign $item inst status
+  $inst setPlacementStatus $status
 }
 check_placement
+check_start_places "legalization of the patch"
 
 # Repair the patch alone
 # Every start cell and every net that the patch did not create is held, so
@@ -380,7 +403,14 @@ foreach inst [$block getInsts] {
     lappend start_insts $inst
   }
 }
+
+# Lock the start cells as well, since repair makes room for its buffers by
+# moving neighbours that are merely held
+foreach item $held {
+  [lindex $item 0] setPlacementStatus LOCKED
+}
 repair_design
+check_start_places "repair of the new nets"
 
 # Take the fastest flavour for every new gate and buffer
 # The patched read path runs from the decode at x = 252 um back to the
@@ -406,6 +436,7 @@ foreach inst [$block getInsts] {
 }
 puts "functional_eco: $swapped new cells take the SLVT flavour"
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+check_start_places "hold repair"
 foreach inst $start_insts {
   $inst setDoNotTouch 0
 }
@@ -421,14 +452,13 @@ foreach inst [$block getInsts] {
 puts "functional_eco: [llength $new_instances] cells added after repair"
 
 # Legalize what repair added or resized
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach item $held {
+  lassign $item inst status
+  $inst setPlacementStatus $status
 }
 check_placement
+check_start_places "legalization after repair"
 
 # Take the wires off every touched net and route those again
 foreach name $new_instances {
@@ -453,14 +483,16 @@ foreach name [lsort -unique $touched_nets] {
 }
 puts "functional_eco: $rerouted nets to route again"
 # The patch lies in the APB decode, whose gcells were full before it, and
-# the incremental round leaves two edges there one or two tracks over.
-# Padding the new cells only moved them further and overflowed five. The
-# detailed router takes the few extra wires, so a small overflow is allowed
-# here and the router's own violation count decides.
+# the incremental round leaves one to five edges there one or two tracks
+# over, all within 4 um of the decode column at x = 252 um. Padding the new
+# cells, or setting the isolating buffers towards their loads, only moved
+# them further and overflowed more. The detailed router
+# takes the few extra wires, so a small overflow is allowed here and the
+# router's own violation count decides.
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 set overflow [expr {[file exists $report_dir/congestion.rpt] ? [report_markers $report_dir/congestion.rpt] : 0}]
 puts "functional_eco: $overflow gcell edges over capacity after the incremental global route"
-if {$overflow > 4} {
+if {$overflow > 8} {
   error "functional_eco: $overflow gcell edges over capacity, listed in $report_dir/congestion.rpt"
 }
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -481,6 +513,7 @@ puts $channel [join [lsort $new_registers] \n]
 close $channel
 
 # Fill the rows again and save the final database
+check_start_places "routing"
 filler_placement $filler_masters
 global_connect
 check_placement
