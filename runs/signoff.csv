@@ -34,3 +34,22 @@ dpa_top,setup_slack_ns,0.150424
 dpa_top,synth_cells,21042
 dpa_top,timed_endpoints,54996
 dpa_top,wire_length_um,802814
+dpa_top-eco,bench_bf16_macs_per_cycle,64
+dpa_top-eco,bench_cycles,10037
+dpa_top-eco,bench_fp8_macs_per_cycle,256
+dpa_top-eco,bench_lanes_per_tile,4
+dpa_top-eco,bf16_macs_per_cycle_at_4_lanes,64
+dpa_top-eco,cell_area_um2,7247.89
+dpa_top-eco,core_area_um2,49921
+dpa_top-eco,die_area_um2,128228
+dpa_top-eco,excepted_endpoints,17375
+dpa_top-eco,exceptions,15
+dpa_top-eco,fp8_macs_per_cycle_at_4_lanes,256
+dpa_top-eco,hold_slack_ns,0.006356
+dpa_top-eco,max_delays_ns,16.176
+dpa_top-eco,period_ns,1.176
+dpa_top-eco,power_mw,159.612
+dpa_top-eco,setup_slack_ns,0.150377
+dpa_top-eco,synth_cells,21237
+dpa_top-eco,timed_endpoints,55014
+dpa_top-eco,wire_length_um,808733
