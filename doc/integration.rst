@@ -241,7 +241,7 @@ functional clock rates.
      - none, since each tile chain is on ``clk`` alone
    * - 32 and 33
      - The top's own logic
-     - 1,858
+     - 1,861 and 1,858 (1,858 each in release 1.0)
      - one each (DLLx1_ASAP7_75t_R), where the chain passes from ``pclk``
        to ``clk`` registers
    * - 34 and 35
@@ -249,10 +249,16 @@ functional clock rates.
      - 1,858
      - none
 
-The chains hold 59,800 scan flops. Each chain inverts, because the kit's scan
-flop has only an inverted output, so a pattern arrives inverted at
-``scan_out`` after exactly the chain's length in shift cycles. The project's
-scan check shifts every chain of the routed block (``runs/checks.rst``).
+The chains hold 59,803 scan flops. The kit's scan flop has only an inverted
+output, so a pattern arrives at ``scan_out`` after exactly the chain's length
+in shift cycles, inverted where the chain holds an odd number of flops. The
+project's scan check shifts every chain of the routed block
+(``runs/checks.rst``).
+
+Release 1.1 puts its three new flops (the ``presetn`` synchronizer and
+``requests_enabled``) on chain 32, after the request synchronizer. The chains
+were not rebalanced, since the scan check passes and the longest chain sets
+the shift time three cycles later, 0.2% of it.
 
 Power
 -----

@@ -20,7 +20,9 @@ with ``make -k checks``, which goes on past a failing check.
        and compares each output with the traced length and inversion
    * - ``check-four-state``
      - The top's RTL with the SRAM models and the kit's clock gate model
-     - No control output is unknown after its domain's reset has acted
+     - No control output, clk register with a reset or SRAM enable is
+       unknown after its domain's reset has acted; ``FOUR_STATE_ORDER``
+       picks the power-up order
    * - ``check-vt``
      - The level's DEF at its latest layout stage
      - SLVT cells are at most 32% of the standard cells
@@ -290,12 +292,35 @@ SRAM models, so such a write shows only as an unknown enable. The text under
 Caveats below predates the ``clk_first`` order, which shows that start-up
 order to be a fault of release 1.0.
 
+Checks of release 1.1's top
+---------------------------
+
+``make checks-eco`` runs the same checks on the reset interlock ECO: the scan
+shift on the ECO's netlist, the SLVT share of its DEF, the four-state check
+on the patched RTL in both orders, and the clock report and flat timing from
+the ECO's sign-off run with the tile's. The run of ``make signoff`` from the
+clean checkout of commit 7c88504 (``runs/signoff-6.rst``) gave::
+
+    scan_shift: chain 32 passes, the pattern arrived after 1861 edges, inverted
+    scan_shift dpa_top: PASS
+    vt_share: PASS, SLVT is 11.1% of 56300 cells, limit 32%
+    four_state: 4 checkpoints, 0 of 383 registers unknown at one or more    (presetn first)
+    four_state: 4 checkpoints, 0 of 383 registers unknown at one or more    (clk_first)
+    clock_report: SS  clk   block      59731 sinks  earliest  403.4  mean  446.8  latest  494.6  skew  91.2 of 100  pass
+    clock_report: FF  clk   block      59731 sinks  earliest  241.6  mean  279.2  latest  294.1  skew  52.5 of 100  pass
+    flat_timing: func    SS setup worst     45.2 ps  total        0.0 ps  pass
+    flat_timing: func    FF hold  worst      6.3 ps  total        0.0 ps  pass
+    flat_timing: PASS in func capture shift at SS FF
+
+The bad inputs of each check above serve for the ECO's runs too, since they
+run the same scripts.
+
 Caveats
 -------
 
-The four-state run releases the resets only after both have acted. Released
-before presetn has reached the pclk domain, rst_n let the unknown APB request
-into the command queue count in an early run, and ``cmd_ready`` stayed
-unknown until the next clk reset. Real silicon holds either value, so this is
-a start-up order that the system must keep (both resets applied together)
-rather than a fault of the reset design.
+In release 1.0 the check's default order releases the resets only after both
+have acted. Released before presetn had reached the pclk domain, rst_n let the
+unknown APB request into the command queue count in an early run, and
+``cmd_ready`` stayed unknown until the next clk reset. That was first taken
+for a start-up order that the system must keep. The ``clk_first`` order
+shows it to be a fault of release 1.0 (DR-20), which release 1.1 removes.
