@@ -292,6 +292,25 @@ SRAM models, so such a write shows only as an unknown enable. The text under
 Caveats below predates the ``clk_first`` order, which shows that start-up
 order to be a fault of release 1.0.
 
+The bench on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched bench (``eco/reset_interlock_bench.patch``) folds the power-up
+cases into runs reset_clk and reset_apb. Run with release 1.0's RTL, all
+runs but reset_clk pass, and reset_clk fails where ``rst_n`` is released two
+and three ``pclk`` edges ahead of ``presetn``, since the clk domain carries
+out the write that was in flight when both resets fell::
+
+    [11744] ERROR pattern 3 stage 5 reads c10e56db, expected 00000000
+    [12139] ERROR SEED_SELECT reads 00000023 after power-up rst_n first by 3 pclk edges, expected 00000000
+    [12177] ERROR SEED_LOW reads 00000000 after power-up rst_n first by 3 pclk edges, expected b42cbeff
+    [12211] ERROR SEED_HIGH reads 00000000 after power-up rst_n first by 3 pclk edges, expected aa5e1670
+    BENCH FAIL: 4 errors in run reset_clk
+
+Spacings of 0 and 1 edge pass on release 1.0, because ``rst_n`` then rises
+after the third ``pclk`` edge with ``presetn`` low, which release 1.0's rule
+allowed. All twelve runs pass on the patched RTL.
+
 Checks of release 1.1's top
 ---------------------------
 
