@@ -50,3 +50,6 @@ eco-6-top,eco,0.137,0.000,0.006,5,0,7247.9
 signoff-6-tile,signoff,0.045,0.000,0.009,0,0,5160.9
 signoff-6-top,signoff,0.150,0.000,0.006,0,0,7244.5
 signoff-6-eco,signoff,0.150,0.000,0.006,0,0,7247.9
+release-2-tile,signoff,0.045,0.000,0.009,0,0,5160.9
+release-2-top,signoff,0.150,0.000,0.006,0,0,7244.5
+release-2-eco,signoff,0.150,0.000,0.006,0,0,7247.9
