@@ -6,8 +6,9 @@ hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
-the block in the core. Its figures come from the release build of commit b9a3b91 (``runs/release-1.rst``),
-unless a figure names another run.
+the block in the core. Its figures come from the build of release 1.1,
+commit c472899 (``runs/release-2.rst``), whose top is the reset interlock ECO
+on release 1.0's routed top, unless a figure names another run.
 
 Hand-off set
 ------------
@@ -132,42 +133,42 @@ from flat timing of both levels' netlists and parasitics, without derates:
      - Skew (limit)
    * - SS
      - Whole block
-     - 59,728
-     - 401.9
-     - 442.2
-     - 490.4
-     - 88.5 (100)
+     - 59,731
+     - 402.0
+     - 443.0
+     - 490.6
+     - 88.6 (100)
    * - SS
      - Worst tile, ``u_tile7``
      - 6,546
-     - 411.7
-     - 441.0
-     - 464.3
+     - 412.6
+     - 441.8
+     - 465.2
      - 52.6 (80)
    * - FF
      - Whole block
-     - 59,728
-     - 238.9
-     - 274.0
-     - 289.6
-     - 50.7 (100)
+     - 59,731
+     - 239.0
+     - 274.5
+     - 289.5
+     - 50.5 (100)
    * - FF
-     - Worst tile, ``u_tile2``
+     - Worst tile, ``u_tile7``
      - 6,546
-     - 259.0
-     - 276.2
-     - 287.5
+     - 260.5
+     - 277.7
+     - 289.0
      - 28.5 (80)
 
-Balance the core's tree against the block's mean insertion delay, 442 ps at
-SS and 274 ps at FF. The port budgets count from that mean, so a core
+Balance the core's tree against the block's mean insertion delay, 443 ps at
+SS and 275 ps at FF. The port budgets count from that mean, so a core
 register that is clocked at the mean sees exactly the budgets of the next
-section. The worst register of the block is 490 ps from the pin at SS, within
+section. The worst register of the block is 491 ps from the pin at SS, within
 the limit of 600 ps.
 
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
-clock on those parasitics gives a skew up to 2.5 ps larger, 91.0 ps at SS
+clock on those parasitics gives a skew up to 2.6 ps larger, 91.2 ps at SS
 (``runs/checks.rst``).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85

@@ -56,4 +56,21 @@ and on the ECO's top, from ``make -k checks-eco``::
     flat_timing: func    FF hold  worst      6.3 ps  total        0.0 ps  pass
     flat_timing: PASS in func capture shift at SS FF
 
-The hand-off set is recorded below once ``make views`` has built it.
+``make views`` then built the 41 files of the hand-off set from the tile and
+the ECO's top in about 5 minutes. The tile's files equal release 1.0's. Each
+of the 18 constraint files gave the worst setup and hold of its sources on
+the final database, and the block's clock report from the hand-off netlists
+and parasitics passed::
+
+    compare_sdc: PASS dpa_top func at SS, setup 137.3 / 137.3 ps, hold 10.1 / 10.1 ps (source / hand-off)
+    compare_sdc: PASS dpa_tile func at FF, setup 303.9 / 303.9 ps, hold 9.1 / 9.1 ps (source / hand-off)
+    clock_report: SS  clk   block      59731 sinks  earliest  402.0  mean  443.0  latest  490.6  skew  88.6 of 100  pass
+    clock_report: FF  clk   block      59731 sinks  earliest  239.0  mean  274.5  latest  289.5  skew  50.5 of 100  pass
+    handoff: PASS
+
+The top's constraint files come from the patched copy, with the one-clk
+bound on ``presetn`` into its clk synchronizer.
+
+Not checked: the DRC windows that the release draw did not take, the SRAMs'
+timing beyond their typical views, and the router's reworked nets beside the
+decode path by path (``runs/eco-6-top.rst``).
