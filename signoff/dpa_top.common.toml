@@ -26,13 +26,6 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.v"]
 
-# the hardened tile, from its own routed build
-[[macro]]
-name = "dpa_tile"
-lef = "build/dpa_tile/views/dpa_tile.lef"
-gds = "build/dpa_tile/views/dpa_tile.gds"
-lib = { SS = "build/dpa_tile/views/dpa_tile_SS.lib", TT = "build/dpa_tile/views/dpa_tile_TT.lib", FF = "build/dpa_tile/views/dpa_tile_FF.lib" }
-
 # scan, which the layout inserts
 [[inserted]]
 hold = { scan_en = 0 }
