@@ -43,7 +43,8 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff views ci model-check docs
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff signoff-1.1 views views-1.1 \
+	ci model-check docs
 all: synth-all
 
 # Synthesis
@@ -104,16 +105,26 @@ $(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
 # Layout
 include $(wildcard flow/layout.mk)
 include flow/dpa_top-eco/config.mk
+include flow/recovery/config.mk
 include scripts/checks.mk
 
-# Sign-off, every level in order
-# Both layouts and the functional ECO on release 1.0's top are rebuilt from
-# this checkout first. Every configuration and the project's own checks run
+# Sign-off of release 1.2, every level in order
+# Both layouts, release 1.0's top, the functional ECO on it and the leakage
+# recovery of release 1.1's tile and top are rebuilt from this checkout
+# first. Both configurations and the project's checks of the recovered top run
 # even when one fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: tile-views top-views eco-views
+signoff: tile-views top-views eco-views rec-tile-views rec-top-views
+	status=0; \
+	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dpa_top-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-rec || status=1; \
+	exit $$status
+
+# Sign-off of release 1.1 and release 1.0's top, as that release ran it
+signoff-1.1: tile-views top-views eco-views
 	status=0; \
 	signoff run signoff/dpa_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dpa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -138,9 +149,16 @@ ci:
 	scripts/ci.sh
 
 # Hand-off set of both levels, with stand-alone constraints and the block's clock report
-# The top is release 1.1's, the functional ECO on release 1.0's routed top.
+# The tile and top are release 1.2's, the leakage recovery of release 1.1's.
 HANDOFF_DIR := $(BUILD)/handoff
-views: tile-views eco-views
+views: rec-tile-views rec-top-views
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	TILE_VIEWS=$(rec_tile_views) TILE_FINAL=$(rec_tile_final) TILE_STAGE=../$(REC_TILE)/final \
+	TOP_VIEWS=$(rec_top_views) TOP_FINAL=$(rec_top_final) TOP_STAGE=../$(REC_TOP)/final TOP_CONSTRAINTS=$(eco_constraints) \
+	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
+
+# The hand-off set of release 1.1, the functional ECO's top on release 1.0's tile
+views-1.1: tile-views eco-views
+	BUILD=$(BUILD) OUT=$(HANDOFF_DIR)-1.1 PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	TOP_VIEWS=$(eco_views) TOP_FINAL=$(eco_final) TOP_STAGE=../$(ECO_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh

@@ -946,3 +946,96 @@ strap of its net that crosses it, and the analysis feeds each such strap at
 points at most 4 um apart along the pad. A single point for each bump would
 put a bump's whole current into one spot of a thin M9 strap, a drop that the
 pad does not have.
+
+Leakage recovery
+----------------
+
+The engine is built 512 times, eight to a compute core, so its leakage counts
+512-fold. Release 1.2 trades the setup slack of release 1.1 for leakage on the
+routed layouts: a stage after routing swaps each standard cell to the highest
+threshold flavour (RVT, then LVT, then SLVT) that its worst setup path at SS
+allows. The flavours of a cell share footprint and pins in the kit, so
+placement and wires stay and only the masters, the GDS and the timing views
+change. The cells of the clock network (tree buffers and inverters, clock gates
+and root buffers, found by tracing each clock from its port) keep their
+masters, as do fill and tap cells.
+
+The stage runs in the flow's timer with the flow's constraints, which leave
+scan_en and test_mode free and so time the paths of all three modes at the
+functional period, with 5% OCV and the routed wires of release 1.1. A cell
+is swapped only while every path through it keeps the guard band at SS. A
+cell on a path under its guard band before the stage keeps its master. Hold
+at FF may not fall more than 0.3 ps below the start, and no swap may break a
+slew or capacitance limit. The tile is recovered first, and its new timing
+views are read by the top's stage.
+
+The guard band covers what sign-off's timing sees that the flow's does not.
+The table compares every endpoint's worst setup slack at SS of release 1.1,
+in sign-off's runs (release-2-tile, release-2-eco) and in the flow's timer on
+the same layouts, by the kind of path. Sign-off extracts its own parasitics
+and times the port paths with its own budgets and drivers, and the top reads
+the tiles' Liberty views in both timers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Paths
+     - Endpoints
+     - Sign-off below the flow, worst
+   * - ``dpa_tile``
+     - Register to register
+     - 12,910
+     - 1.0 ps
+   * - ``dpa_tile``
+     - Input port to register
+     - 238
+     - 11.4 ps
+   * - ``dpa_top``
+     - Register to register, flow slack under 250 ps
+     - 1,084
+     - 2.7 ps
+   * - ``dpa_top``
+     - Register to tile or SRAM input
+     - 3,173
+     - 4.3 ps
+   * - ``dpa_top``
+     - Input port to register or tile
+     - 719
+     - 8.2 ps
+   * - ``dpa_top``
+     - Tile or SRAM output to register
+     - 1,035
+     - 23.1 ps
+
+Paths to output ports read better in sign-off at both levels. One top path
+from a clk register to a pclk register reads 1,105 ps lower in sign-off,
+whose modes take the crossing's exception from the patched constraints, but
+it keeps 952 ps of slack and no cell on it comes near a guard band.
+
+Each guard band is the 30 ps setup target of release 1.2, plus the worst
+shortfall of its kind of path, plus 4 ps for the change that the swaps
+themselves may bring to the difference between the timers, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Guard band at SS
+   * - ``dpa_tile``
+     - Every other cell
+     - 35 ps
+   * - ``dpa_tile``
+     - Between an input port and the first register
+     - 46 ps
+   * - ``dpa_top``
+     - Every other cell
+     - 39 ps
+   * - ``dpa_top``
+     - Between an input port, a tile output or an SRAM output and the first register
+     - 58 ps
+
+The SRAMs have typical views only, with a cell derate in the constraints, so
+both timers read the same estimate on SRAM paths and the guard band adds
+nothing for it. Those paths stay estimates, as in release 1.1.

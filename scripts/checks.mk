@@ -44,15 +44,17 @@ checks: $(addprefix check-floorplan-,$(LEVELS)) check-four-state check-scan-dpa_
 	check-clock check-flat-timing
 
 # Scan shift simulation
-# SCAN_NETLIST replaces the netlist of the level that LEVEL names, for a netlist of your own.
+# SCAN_NETLIST replaces the netlist of the level that LEVEL names, for a netlist of your own,
+# and SCAN_TILE_NETLIST the tile's, in its own trace and in the top's.
 SCAN_NETLIST ?=
+SCAN_TILE_NETLIST ?=
 scan_netlist = $(if $(and $(SCAN_NETLIST),$(filter $(1),$(LEVEL))),$(SCAN_NETLIST),$(call check_netlist,$(1)))
 scan_prepare = mkdir -p $(CHECK_DIR); $(if $(and $(SCAN_NETLIST),$(filter $(1),$(LEVEL))),,$(call write_check_netlist,$(1)))
 check-scan: check-scan-$(LEVEL)
 
 check-scan-dpa_tile:
 	@$(call scan_prepare,dpa_tile)
-	TOP=dpa_tile NETLIST=$(call scan_netlist,dpa_tile) OUT=$(CHECK_DIR)/dpa_tile/scan_shift \
+	TOP=dpa_tile NETLIST=$(or $(SCAN_TILE_NETLIST),$(call scan_netlist,dpa_tile)) OUT=$(CHECK_DIR)/dpa_tile/scan_shift \
 	PLATFORM_DIR=$(CHECK_PLATFORM) SHIFT_CLOCKS="clk" SHIFT_HIGH="rst_n test_mode scan_en" \
 	LAYOUT_RUN="$(LAYOUT_RUN)" SIM_RUN="$(check_sim)" \
 	scripts/scan_shift/scan_shift.sh
@@ -64,7 +66,7 @@ check-scan-dpa_top: check-scan-dpa_tile
 	PLATFORM_DIR=$(CHECK_PLATFORM) SHIFT_CLOCKS="clk pclk" SHIFT_HIGH="rst_n presetn test_mode scan_en" \
 	MACRO_LEFS="$(foreach sram,$(check_srams),$(CHECK_PLATFORM)/lef/$(sram).lef) $(tile_views)/dpa_tile.lef" \
 	BLOCK_TRACES="dpa_tile=$(CHECK_DIR)/dpa_tile/scan_shift" \
-	SIM_MODELS="$(wildcard macros/*.v) $(call check_netlist,dpa_tile)" \
+	SIM_MODELS="$(wildcard macros/*.v) $(or $(SCAN_TILE_NETLIST),$(call check_netlist,dpa_tile))" \
 	LAYOUT_RUN="$(LAYOUT_RUN)" SIM_RUN="$(check_sim)" \
 	scripts/scan_shift/scan_shift.sh
 
@@ -99,17 +101,20 @@ $(addprefix check-vt-,$(LEVELS)): check-vt-%:
 # The whole block is timed flat once the top is routed and its sign-off run has
 # written the final netlists and parasitics. Until then the tile is timed alone
 # from its clock tree database, with parasitics estimated from placement.
-# SIGNOFF_TOP names the top's sign-off run, and CHECK_CONSTRAINTS the folder
-# of its constraints, for another build of the top such as the functional ECO.
+# SIGNOFF_TOP and SIGNOFF_TILE name the sign-off runs of the top and the tile,
+# and CHECK_CONSTRAINTS the folder of the top's constraints, for another build
+# such as the functional ECO or the leakage recovery.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_TOP ?= dpa_top
+SIGNOFF_TILE ?= dpa_tile
 CHECK_CONSTRAINTS ?= constraints
 flat_inputs := $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/CORNER.spef \
-	$(SIGNOFF_OUT)/dpa_tile/layout/final.v $(SIGNOFF_OUT)/dpa_tile/parasitics/CORNER.spef
+	$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/layout/final.v $(SIGNOFF_OUT)/$(SIGNOFF_TILE)/parasitics/CORNER.spef
 flat_environment = TOP=dpa_top BLOCK=dpa_tile CONSTRAINTS=$(CHECK_CONSTRAINTS) \
 	TOP_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v \
 	TOP_SPEF_PATTERN=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/CORNER.spef \
-	BLOCK_NETLIST=$(SIGNOFF_OUT)/dpa_tile/layout/final.v BLOCK_SPEF_PATTERN=$(SIGNOFF_OUT)/dpa_tile/parasitics/CORNER.spef
+	BLOCK_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/layout/final.v \
+	BLOCK_SPEF_PATTERN=$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/parasitics/CORNER.spef
 CLOCK_CORNERS ?= SS FF
 CLOCK_LEVEL ?= $(if $(wildcard $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v),block,tile)
 clock_limits = INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) TILE_SKEW_LIMIT_PS=$(TILE_SKEW_LIMIT_PS) \
@@ -158,4 +163,34 @@ checks-eco: $(call eco_stamp,source)
 	done; \
 	$(MAKE) --no-print-directory check-clock $(eco_check_settings) || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing $(eco_check_settings) || status=1; \
+	exit $$status
+
+# The same checks on release 1.2's top, the leakage recovery of release 1.1's
+# Scan, SLVT share, clock and flat timing read the recovered tile and top and
+# their sign-off runs, the floorplan check reads the recovered top's DEF, and
+# the four-state check runs release 1.1's RTL in both orders, which the
+# recovery leaves as it is.
+REC_CHECK_DIR := $(BUILD)/checks-rec
+rec_check_settings = CHECK_DIR=$(REC_CHECK_DIR) SIGNOFF_TOP=$(REC_TOP) SIGNOFF_TILE=$(REC_TILE) \
+	CHECK_CONSTRAINTS=$(eco_constraints)
+
+.PHONY: checks-rec
+checks-rec: $(call eco_stamp,source)
+	status=0; \
+	mkdir -p $(REC_CHECK_DIR)/dpa_top; \
+	DESIGN=dpa_top CHECK_STAGE=place CHECK_DEF=$(rec_top_final)/dpa_top.def TILE_VIEWS=$(rec_tile_views) \
+	  PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(REC_CHECK_DIR)/dpa_top/floorplan.log \
+	  || status=1; \
+	grep -q '^check_floorplan: all checks passed' $(REC_CHECK_DIR)/dpa_top/floorplan.log || status=1; \
+	$(MAKE) --no-print-directory check-scan-dpa_top LEVEL=dpa_top SCAN_NETLIST=$(rec_top_final)/dpa_top.v \
+	  SCAN_TILE_NETLIST=$(rec_tile_final)/dpa_tile.v $(rec_check_settings) || status=1; \
+	$(MAKE) --no-print-directory check-vt-dpa_tile VT_INPUT=$(rec_tile_final)/dpa_tile.def || status=1; \
+	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(rec_top_final)/dpa_top.def || status=1; \
+	for order in presetn_first clk_first; do \
+	  $(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=$$order FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	    $(rec_check_settings) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-clock $(rec_check_settings) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing $(rec_check_settings) || status=1; \
 	exit $$status

@@ -15,22 +15,29 @@ fail() {
 
 # Folders of each level's views and final database
 # TOP_VIEWS, TOP_FINAL, TOP_STAGE and TOP_CONSTRAINTS name another build of
-# the top, such as a functional ECO on the released one. TOP_STAGE is read
-# from the top's own folder.
+# the top, such as a functional ECO on the released one, and TILE_VIEWS,
+# TILE_FINAL and TILE_STAGE another build of the tile, such as its leakage
+# recovery. A stage is read from the level's own folder.
 views_of() {
-  if [ "$1" = dpa_top ]; then echo "${TOP_VIEWS:-$BUILD/dpa_top/views}"; else echo "$BUILD/$1/views"; fi
+  if [ "$1" = dpa_top ]; then echo "${TOP_VIEWS:-$BUILD/dpa_top/views}"; else echo "${TILE_VIEWS:-$BUILD/$1/views}"; fi
 }
 final_of() {
-  if [ "$1" = dpa_top ]; then echo "${TOP_FINAL:-$BUILD/dpa_top/final}"; else echo "$BUILD/$1/final"; fi
+  if [ "$1" = dpa_top ]; then echo "${TOP_FINAL:-$BUILD/dpa_top/final}"; else echo "${TILE_FINAL:-$BUILD/$1/final}"; fi
 }
 stage_of() {
-  if [ "$1" = dpa_top ]; then echo "${TOP_STAGE:-final}"; else echo final; fi
+  if [ "$1" = dpa_top ]; then echo "${TOP_STAGE:-final}"; else echo "${TILE_STAGE:-final}"; fi
 }
 constraints_of() {
   if [ "$1" = dpa_top ]; then echo "${TOP_CONSTRAINTS:-constraints}"; else echo constraints; fi
 }
+TILE_STAGE=${TILE_STAGE:-final}
+TOP_STAGE=${TOP_STAGE:-final}
+TOP_CONSTRAINTS=${TOP_CONSTRAINTS:-constraints}
 export -f stage_of constraints_of
-export TOP_STAGE TOP_CONSTRAINTS
+export TOP_STAGE TOP_CONSTRAINTS TILE_STAGE
+if [ -n "${TILE_VIEWS:-}" ]; then
+  export TILE_VIEWS
+fi
 
 # Copy the built views and the final database of each level
 for level in dpa_tile dpa_top; do

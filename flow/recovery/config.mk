@@ -1,0 +1,116 @@
+# Leakage recovery stages for make
+
+# Release 1.1's routed tile and top stay as they are. The recovery swaps cells
+# of copies of their final databases to higher threshold flavours where the
+# slack allows it. Placement and wires stay, so only the masters, the GDS and
+# the timing views change.
+REC_TILE := dpa_tile-rec
+REC_TOP := dpa_top-rec
+rec_tile_final := $(BUILD)/$(REC_TILE)/final
+rec_tile_views := $(BUILD)/$(REC_TILE)/views
+rec_top_final := $(BUILD)/$(REC_TOP)/final
+rec_top_views := $(BUILD)/$(REC_TOP)/views
+
+# Guard bands and hold loss of each level
+include flow/recovery/dpa_tile.mk flow/recovery/dpa_top.mk
+
+# Keys
+rec_scripts := flow/recovery/leakage_recovery.tcl flow/common/figures.tcl flow/common/stream_gds.py flow/recovery/config.mk
+rec_tile_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/dpa_tile.mk,$(dpa_tile_final_KEY) \
+	$(dpa_tile_REPAIR_CORNERS) $(LAYOUT_THREADS))
+rec_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(rec_tile_final_KEY) \
+	$(dpa_tile_VIEW_CORNERS))
+rec_top_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/dpa_top.mk,$(eco_final_KEY) $(rec_tile_views_KEY) \
+	$(dpa_top_REPAIR_CORNERS) $(LAYOUT_THREADS))
+rec_top_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_top*.sdc),$(rec_top_final_KEY) \
+	$(dpa_top_VIEW_CORNERS))
+rec_stamp = $(BUILD)/$(1)/$(2)/done-$(rec_$(3)_$(2)_KEY)
+
+# $(call recovery_step,LEVEL,START_FOLDER,FINAL_FOLDER,SDC,SETTINGS)
+define recovery_step
+	rm -rf $(3) && mkdir -p $(3)
+	DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) CORNERS='$($(1)_REPAIR_CORNERS)' \
+	START_DB=$(2)/$(1).odb START_SPEF=$(2)/$(1).spef SDC=$(4) RECOVERY_DIR=$(3) $($(1)_RECOVERY) $(5) \
+	$(LAYOUT_RUN) flow/recovery/leakage_recovery.tcl 2>&1 | tee $(3)/recovery.log
+endef
+
+# Tile: swaps on release 1.1's routed tile, then its GDS
+$(call rec_stamp,$(REC_TILE),final,tile): | $(call stage_stamp,dpa_tile,final)
+	@echo "leakage recovery of dpa_tile"
+	$(call recovery_step,dpa_tile,$(BUILD)/dpa_tile/final,$(rec_tile_final),constraints/dpa_tile.sdc)
+	klayout -zz -rd design=dpa_tile -rd def_file=$(rec_tile_final)/dpa_tile.def \
+	  -rd gds_file=$(rec_tile_final)/dpa_tile.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(stream_lefs)' -rd cell_gds_files='$(stream_cells)' \
+	  -r flow/common/stream_gds.py 2>&1 | tee $(rec_tile_final)/stream.log
+	test -s $(rec_tile_final)/dpa_tile.gds
+	touch $@
+
+# Tile views, each in a session of its own
+# The view script reads a stage of the tile's own folder, so the recovered
+# database is named from there.
+# $(call rec_view_step,LEVEL,FOLDER,SDC,VIEW,CORNER,SETTINGS)
+rec_view_step = DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=$(3) \
+	VIEW_STAGE=../$(notdir $(patsubst %/,%,$(dir $(2))))/final VIEW_DIR=$(2) VIEW=$(4) $(if $(5),CORNER=$(5)) $(6) \
+	$(LAYOUT_RUN) flow/common/views.tcl 2>&1 | tee $(2)/$(4)$(if $(5),_$(5)).log
+$(call rec_stamp,$(REC_TILE),views,tile): | $(call rec_stamp,$(REC_TILE),final,tile)
+	@echo "leakage recovery of dpa_tile: views"
+	rm -rf $(rec_tile_views) && mkdir -p $(rec_tile_views)
+	$(call rec_view_step,dpa_tile,$(rec_tile_views),constraints/dpa_tile.func.sdc,lef)
+	$(call rec_view_step,dpa_tile,$(rec_tile_views),constraints/dpa_tile.func.sdc,netlist)
+	for corner in $(dpa_tile_VIEW_CORNERS); do \
+	  $(call rec_view_step,dpa_tile,$(rec_tile_views),constraints/dpa_tile.func.sdc,spef,$$corner); \
+	  $(call rec_view_step,dpa_tile,$(rec_tile_views),constraints/dpa_tile.func.sdc,lib,$$corner); \
+	done
+	cp $(rec_tile_final)/dpa_tile.gds $(rec_tile_final)/dpa_tile.def $(rec_tile_views)/
+	cp $(wildcard constraints/dpa_tile*.sdc) $(rec_tile_views)/
+	touch $@
+
+# Top: swaps on release 1.1's routed top, timed with the recovered tile's
+# views, then its GDS with the recovered tile's merged in
+rec_top_lefs = $(stream_lefs) $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef \
+	fakeram7_128x64.lef) $(abspath $(rec_tile_views)/dpa_tile.lef)
+$(call rec_stamp,$(REC_TOP),final,top): | $(call eco_stamp,final) $(call rec_stamp,$(REC_TILE),views,tile)
+	@echo "leakage recovery of dpa_top"
+	$(call recovery_step,dpa_top,$(eco_final),$(rec_top_final),$(eco_constraints)/dpa_top.sdc,TILE_VIEWS=$(rec_tile_views))
+	klayout -zz -rd design=dpa_top -rd def_file=$(rec_top_final)/dpa_top.def \
+	  -rd gds_file=$(rec_top_final)/dpa_top.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(rec_top_lefs)' -rd cell_gds_files='$(stream_cells) $(rec_tile_views)/dpa_tile.gds' \
+	  -rd black_boxes='fakeram_256x128 fakeram_256x64 fakeram7_128x64' \
+	  -r flow/common/stream_gds.py 2>&1 | tee $(rec_top_final)/stream.log
+	test -s $(rec_top_final)/dpa_top.gds
+	touch $@
+
+# Top views, from the ECO's constraints and the recovered tile's views
+$(call rec_stamp,$(REC_TOP),views,top): | $(call rec_stamp,$(REC_TOP),final,top)
+	@echo "leakage recovery of dpa_top: views"
+	rm -rf $(rec_top_views) && mkdir -p $(rec_top_views)
+	$(call rec_view_step,dpa_top,$(rec_top_views),$(eco_constraints)/dpa_top.func.sdc,lef,,TILE_VIEWS=$(rec_tile_views))
+	$(call rec_view_step,dpa_top,$(rec_top_views),$(eco_constraints)/dpa_top.func.sdc,netlist,,TILE_VIEWS=$(rec_tile_views))
+	for corner in $(dpa_top_VIEW_CORNERS); do \
+	  $(call rec_view_step,dpa_top,$(rec_top_views),$(eco_constraints)/dpa_top.func.sdc,spef,$$corner,TILE_VIEWS=$(rec_tile_views)); \
+	  $(call rec_view_step,dpa_top,$(rec_top_views),$(eco_constraints)/dpa_top.func.sdc,lib,$$corner,TILE_VIEWS=$(rec_tile_views)); \
+	done
+	cp $(rec_top_final)/dpa_top.gds $(rec_top_final)/dpa_top.def $(rec_top_views)/
+	cp $(eco_constraints)/dpa_top*.sdc $(rec_top_views)/
+	touch $@
+
+.PHONY: rec-tile rec-tile-views rec-top rec-top-views rec-picture
+rec-tile: $(call rec_stamp,$(REC_TILE),final,tile)
+rec-tile-views: $(call rec_stamp,$(REC_TILE),views,tile)
+	@echo "recovered tile views are current in $(rec_tile_views)"
+rec-top: $(call rec_stamp,$(REC_TOP),final,top)
+rec-top-views: $(call rec_stamp,$(REC_TOP),views,top)
+	@echo "recovered top views are current in $(rec_top_views)"
+
+# Pictures of both recovered levels
+rec-picture: $(call rec_stamp,$(REC_TILE),final,tile) $(call rec_stamp,$(REC_TOP),final,top)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) MACRO_LEFS= \
+	LAYOUT_DEF=$(rec_tile_final)/dpa_tile.def PICTURE=$(rec_tile_final)/dpa_tile.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_LAYERS="$(PICTURE_LAYERS)" \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(rec_tile_final)/picture.log
+	test -s $(rec_tile_final)/dpa_tile.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) MACRO_LEFS='$(layout_macro_lefs)' \
+	LAYOUT_DEF=$(rec_top_final)/dpa_top.def PICTURE=$(rec_top_final)/dpa_top.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_LAYERS="$(PICTURE_LAYERS)" \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(rec_top_final)/picture.log
+	test -s $(rec_top_final)/dpa_top.png
