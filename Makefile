@@ -105,6 +105,7 @@ $(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
 include $(wildcard flow/layout.mk)
 include flow/dpa_top-eco/config.mk
 include scripts/checks.mk
+include scripts/power/power.mk
 
 # Sign-off, every level in order
 # Both layouts and the functional ECO on release 1.0's top are rebuilt from
