@@ -107,6 +107,7 @@ include $(wildcard flow/layout.mk)
 include flow/dpa_top-eco/config.mk
 include flow/recovery/config.mk
 include scripts/checks.mk
+include scripts/power/power.mk
 
 # Sign-off of release 1.2, every level in order
 # Both layouts, release 1.0's top, the functional ECO on it and the leakage
