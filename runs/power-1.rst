@@ -10,8 +10,9 @@ trades setup slack for leakage. Nothing in the layouts was changed.
 You can make the tables again with ``make power-record``. It runs
 ``scripts/power/session.tcl`` in the layout tool (``$(LAYOUT_RUN)``) once for
 each level at SS, TT and FF, one thread each and four at a time, and writes the
-results to ``/var/cache/almada-power``. Then ``scripts/power/tables.py`` reads
-them with the sign-off runs' ``report.json`` and ``power/instances.tsv``, the
+results to ``build/power``. Then ``scripts/power/tables.py`` reads
+them with the sign-off runs' ``report.json`` and ``power/instances.tsv`` (the
+folder of release 1.1's runs is given as ``POWER_SIGNOFF``), the
 stage databases of ``build/dpa_top`` and ``build/dpa_tile`` and the synthesized
 netlists, and writes the full tables that close this record. Each of them
 names its sources. The script stops on a missing file, an unread line or a figure that

@@ -1,6 +1,8 @@
 # Power record of the routed levels
 
-POWER_DIR ?= /var/cache/almada-power
+POWER_DIR ?= $(BUILD)/power
+# POWER_SIGNOFF holds the sign-off runs of dpa_tile and dpa_top-eco that the tables read
+POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_CORNERS := SS TT FF
 POWER_JOBS ?= 4
 power_database_dpa_tile := $(BUILD)/dpa_tile/final/dpa_tile
@@ -30,4 +32,14 @@ power-sessions:
 
 # Tables of the run record from the sessions, the sign-off runs and the stage databases
 power-record: power-sessions
-	python3 scripts/power/tables.py --build $(BUILD) --sessions $(POWER_DIR) --out runs/power-1-tables.rst
+	python3 scripts/power/tables.py --build $(BUILD) --sessions $(POWER_DIR) --signoff $(POWER_SIGNOFF) \
+	  --out runs/power-1-tables.rst
+
+# Before-and-after tables of the leakage recovery
+# RECOVERY_BEFORE holds release 1.1's sign-off runs of dpa_tile and dpa_top-eco,
+# and the recovery's own runs are read from this build.
+RECOVERY_BEFORE ?= $(BUILD)/signoff
+.PHONY: recovery-record
+recovery-record: power-sessions
+	python3 scripts/power/recovery_tables.py --build $(BUILD) --before $(RECOVERY_BEFORE) --after $(BUILD)/signoff \
+	  --clocks $(POWER_DIR) --out runs/recovery-1-tables.rst

@@ -10,7 +10,7 @@ import statistics
 import sys
 from pathlib import Path
 
-SIGNOFF = Path("/var/cache/almada-rel11/signoff")
+SIGNOFF = Path("build/signoff")
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 FLAVOURS = ("SL", "L", "R")
 FLAVOUR_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
@@ -692,7 +692,10 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--sessions", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--signoff", type=Path, default=Path("build/signoff"))
     arguments = parser.parse_args()
+    global SIGNOFF
+    SIGNOFF = arguments.signoff
 
     lines = [".. Made by scripts/power/tables.py. Run make power-record to make it again.", ""]
     for corner in ("SS", "TT"):
