@@ -25,6 +25,9 @@ endif
 # The checkout is laid anew in every session, so file dates say nothing. A
 # stage leaves a stamp named by the key of its inputs, and is redone when the
 # key changes: a hash over the names and bytes of the files and the settings.
+# Each key holds the keys of the stages before it, so earlier stamps are
+# order-only prerequisites. They are built when missing, and a file's date
+# never decides.
 # $(call content_key,FILES,SETTINGS)
 content_key = $(shell { sha256sum $(sort $(1)) 2>&1; printf '%s\n' $(2); } | sha256sum | cut -c1-16)
 
@@ -99,7 +102,7 @@ EQUIV_HINTS ?= $(call synth_folder,$(LEVEL))/stages
 equiv: $(NETLIST)
 	$(call equiv_recipe,$(LEVEL),$(BUILD)/$(LEVEL)/equiv,$(NETLIST),$(wildcard $(EQUIV_HINTS)))
 
-$(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
+$(call synth_folder,$(LEVEL))/$(LEVEL).v: | $(call synth_stamp,$(LEVEL))
 
 # Layout
 include $(wildcard flow/layout.mk)
@@ -140,7 +143,16 @@ ci:
 # Hand-off set of both levels, with stand-alone constraints and the block's clock report
 # The top is release 1.1's, the functional ECO on release 1.0's routed top.
 HANDOFF_DIR := $(BUILD)/handoff
-views: tile-views eco-views
+handoff_KEY := $(call content_key,scripts/handoff.sh scripts/compare_sdc.sh scripts/clock_report.sh \
+	scripts/clock_report.tcl,$(dpa_tile_views_KEY) $(eco_views_KEY) $(clock_limits))
+handoff_stamp := $(HANDOFF_DIR)/done-$(handoff_KEY)
+
+$(handoff_stamp): | $(call stage_stamp,dpa_tile,views) $(call eco_stamp,views)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	TOP_VIEWS=$(eco_views) TOP_FINAL=$(eco_final) TOP_STAGE=../$(ECO_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
+	touch $@
+
+views: $(handoff_stamp)
+	@echo "hand-off set is current in $(HANDOFF_DIR)"

@@ -44,15 +44,15 @@ define layout_step
 endef
 
 define layout_rules
-$(call layout_stamp,$(1),floorplan): $(call synth_stamp,$(1)) $(2)
+$(call layout_stamp,$(1),floorplan): | $(call synth_stamp,$(1)) $(2)
 	$(call layout_step,$(1),floorplan,flow/$(1)/floorplan.tcl)
 	touch $$@
 
-$(call layout_stamp,$(1),global_place): $(call layout_stamp,$(1),floorplan)
+$(call layout_stamp,$(1),global_place): | $(call layout_stamp,$(1),floorplan)
 	$(call layout_step,$(1),global_place,flow/common/global_place.tcl)
 	touch $$@
 
-$(call layout_stamp,$(1),place): $(call layout_stamp,$(1),global_place)
+$(call layout_stamp,$(1),place): | $(call layout_stamp,$(1),global_place)
 	$(call layout_step,$(1),place,flow/common/place.tcl)
 	DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	REPORT_SDC=constraints/$(1).func.sdc $(LAYOUT_RUN) flow/common/report.tcl 2>&1 | tee $(BUILD)/$(1)/place/report.log
@@ -67,7 +67,7 @@ view_step = DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_
 	| tee $(3)/$(4)$(if $(5),_$(5)).log
 
 # Tile abstract from placement, for the top's early runs
-$(call stage_stamp,dpa_tile,abstract): $(call layout_stamp,dpa_tile,place)
+$(call stage_stamp,dpa_tile,abstract): | $(call layout_stamp,dpa_tile,place)
 	@echo "layout of dpa_tile: abstract"
 	rm -rf $(BUILD)/dpa_tile/abstract && mkdir -p $(BUILD)/dpa_tile/abstract
 	$(call view_step,dpa_tile,place,$(BUILD)/dpa_tile/abstract,lef)
@@ -77,15 +77,15 @@ $(call stage_stamp,dpa_tile,abstract): $(call layout_stamp,dpa_tile,place)
 	touch $@
 
 # Tile clock tree, routing, ECO and final database
-$(call stage_stamp,dpa_tile,clock): $(call layout_stamp,dpa_tile,place)
+$(call stage_stamp,dpa_tile,clock): | $(call layout_stamp,dpa_tile,place)
 	$(call layout_step,dpa_tile,clock,flow/dpa_tile/clock.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	touch $@
 
-$(call stage_stamp,dpa_tile,route): $(call stage_stamp,dpa_tile,clock)
+$(call stage_stamp,dpa_tile,route): | $(call stage_stamp,dpa_tile,clock)
 	$(call layout_step,dpa_tile,route,flow/common/route.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	touch $@
 
-$(call stage_stamp,dpa_tile,eco): $(call stage_stamp,dpa_tile,route)
+$(call stage_stamp,dpa_tile,eco): | $(call stage_stamp,dpa_tile,route)
 	$(call layout_step,dpa_tile,eco,flow/dpa_tile/eco.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	touch $@
 
@@ -93,7 +93,7 @@ $(call stage_stamp,dpa_tile,eco): $(call stage_stamp,dpa_tile,route)
 stream_lefs = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 stream_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(call stage_stamp,dpa_tile,final): $(call stage_stamp,dpa_tile,eco)
+$(call stage_stamp,dpa_tile,final): | $(call stage_stamp,dpa_tile,eco)
 	$(call layout_step,dpa_tile,final,flow/common/finish.tcl,CORNERS='$(dpa_tile_REPAIR_CORNERS)')
 	klayout -zz -rd design=dpa_tile -rd def_file=$(BUILD)/dpa_tile/final/dpa_tile.def \
 	  -rd gds_file=$(BUILD)/dpa_tile/final/dpa_tile.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
@@ -105,7 +105,7 @@ $(call stage_stamp,dpa_tile,final): $(call stage_stamp,dpa_tile,eco)
 # Tile hand-off views, each in a session of its own
 # Every corner's SPEF comes before its Liberty view, which reads it.
 tile_views := $(BUILD)/dpa_tile/views
-$(call stage_stamp,dpa_tile,views): $(call stage_stamp,dpa_tile,final)
+$(call stage_stamp,dpa_tile,views): | $(call stage_stamp,dpa_tile,final)
 	@echo "layout of dpa_tile: views"
 	rm -rf $(tile_views) && mkdir -p $(tile_views)
 	$(call view_step,dpa_tile,final,$(tile_views),lef)

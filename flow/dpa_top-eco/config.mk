@@ -15,10 +15,16 @@ eco_views := $(eco_root)/views
 eco_constraints := $(eco_source)/constraints
 
 # Keys
-eco_source_KEY := $(call content_key,$(eco_patches) $(wildcard rtl/*.v tb/*.sv tb/*.py tb/tile/*.sv tests/cases/* \
-	constraints/*.sdc),)
+# The copy's key reads every file that the copy takes.
+eco_copied := $(shell find rtl tb tests constraints -type f ! -path '*/__pycache__/*' | sort)
+eco_source_KEY := $(call content_key,$(eco_patches) $(eco_copied),)
 eco_synth_KEY := $(call content_key,$(eco_design_patches) $(call synth_inputs,dpa_top),$(call synth_settings,dpa_top))
-eco_patch_KEY := $(call content_key,flow/common/netlist_patch.py,$(eco_synth_KEY) $(dpa_top_SYNTH_KEY) $(dpa_tile_views_KEY))
+
+# The tile's Liberty view gives the direction of its pins. This file holds the
+# recipes from the netlist patch on, so that stage's key reads it.
+eco_macros := fakeram_256x128 fakeram_256x64 fakeram7_128x64 dpa_tile
+eco_patch_KEY := $(call content_key,flow/common/netlist_patch.py flow/dpa_top-eco/config.mk,$(eco_synth_KEY) \
+	$(dpa_top_SYNTH_KEY) $(dpa_tile_views_KEY) $(eco_macros) $(SYNTH_CELL_LIBS) $(dpa_top_SYNTH_MACRO_LIBS))
 eco_final_KEY := $(call content_key,flow/dpa_top-eco/functional_eco.tcl flow/dpa_top-eco/frozen_table.py \
 	flow/dpa_top-eco/compare_endpoints.py \
 	flow/common/stream_gds.py $(eco_design_patches),$(eco_patch_KEY) \
@@ -48,9 +54,7 @@ $(call eco_stamp,synth): | $(call eco_stamp,source)
 	touch $@
 
 # Patch from release 1.0's netlist to the new one
-# The tile's Liberty view gives the direction of its pins.
-eco_macros := fakeram_256x128 fakeram_256x64 fakeram7_128x64 dpa_tile
-$(call eco_stamp,patch): $(call eco_stamp,synth) $(call synth_stamp,dpa_top) $(call stage_stamp,dpa_tile,views)
+$(call eco_stamp,patch): | $(call eco_stamp,synth) $(call synth_stamp,dpa_top) $(call stage_stamp,dpa_tile,views)
 	@echo "ECO: netlist patch"
 	rm -rf $(eco_patch) && mkdir -p $(eco_patch)
 	python3 flow/common/netlist_patch.py --old $(call synth_folder,dpa_top)/dpa_top.v --new $(eco_synth)/dpa_top.v \
@@ -60,8 +64,8 @@ $(call eco_stamp,patch): $(call eco_stamp,synth) $(call synth_stamp,dpa_top) $(c
 	touch $@
 
 # The patch on release 1.0's routed top, routed, filled and streamed
-$(call eco_stamp,final): $(call eco_stamp,patch) $(call stage_stamp,dpa_top,eco) $(call stage_stamp,dpa_tile,views) \
-	| $(call eco_stamp,source)
+$(call eco_stamp,final): | $(call eco_stamp,patch) $(call stage_stamp,dpa_top,eco) $(call stage_stamp,dpa_tile,views) \
+	$(call eco_stamp,source)
 	@echo "ECO: layout of the patch on the routed top"
 	rm -rf $(eco_final) && mkdir -p $(eco_final)
 	DESIGN=dpa_top PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) CORNERS='$(dpa_top_REPAIR_CORNERS)' \
@@ -86,7 +90,7 @@ $(call eco_stamp,final): $(call eco_stamp,patch) $(call stage_stamp,dpa_top,eco)
 eco_view_step = DESIGN=dpa_top PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	SDC=$(eco_constraints)/dpa_top.func.sdc VIEW_STAGE=../$(ECO_LEVEL)/final VIEW_DIR=$(eco_views) VIEW=$(1) \
 	$(if $(2),CORNER=$(2)) $(LAYOUT_RUN) flow/common/views.tcl 2>&1 | tee $(eco_views)/$(1)$(if $(2),_$(2)).log
-$(call eco_stamp,views): $(call eco_stamp,final)
+$(call eco_stamp,views): | $(call eco_stamp,final)
 	@echo "ECO: views"
 	rm -rf $(eco_views) && mkdir -p $(eco_views)
 	$(call eco_view_step,lef)
