@@ -25,6 +25,9 @@ endif
 # The checkout is laid anew in every session, so file dates say nothing. A
 # stage leaves a stamp named by the key of its inputs, and is redone when the
 # key changes: a hash over the names and bytes of the files and the settings.
+# Each key holds the keys of the stages before it, so earlier stamps are
+# order-only prerequisites. They are built when missing, and a file's date
+# never decides.
 # $(call content_key,FILES,SETTINGS)
 content_key = $(shell { sha256sum $(sort $(1)) 2>&1; printf '%s\n' $(2); } | sha256sum | cut -c1-16)
 
@@ -100,7 +103,7 @@ EQUIV_HINTS ?= $(call synth_folder,$(LEVEL))/stages
 equiv: $(NETLIST)
 	$(call equiv_recipe,$(LEVEL),$(BUILD)/$(LEVEL)/equiv,$(NETLIST),$(wildcard $(EQUIV_HINTS)))
 
-$(call synth_folder,$(LEVEL))/$(LEVEL).v: $(call synth_stamp,$(LEVEL))
+$(call synth_folder,$(LEVEL))/$(LEVEL).v: | $(call synth_stamp,$(LEVEL))
 
 # Layout
 include $(wildcard flow/layout.mk)
@@ -152,14 +155,24 @@ ci:
 # Hand-off set of both levels, with stand-alone constraints and the block's clock report
 # The tile and top are release 1.2's, the leakage recovery of release 1.1's.
 HANDOFF_DIR := $(BUILD)/handoff
-views: rec-tile-views rec-top-views
+handoff_KEY := $(call content_key,scripts/handoff.sh scripts/compare_sdc.sh scripts/clock_report.sh \
+	scripts/clock_report.tcl,$(rec_tile_views_KEY) $(rec_top_views_KEY) $(clock_limits))
+handoff_stamp := $(HANDOFF_DIR)/done-$(handoff_KEY)
+
+$(handoff_stamp): | $(call rec_stamp,$(REC_TILE),views,tile) $(call rec_stamp,$(REC_TOP),views,top)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	TILE_VIEWS=$(rec_tile_views) TILE_FINAL=$(rec_tile_final) TILE_STAGE=../$(REC_TILE)/final \
 	TOP_VIEWS=$(rec_top_views) TOP_FINAL=$(rec_top_final) TOP_STAGE=../$(REC_TOP)/final TOP_CONSTRAINTS=$(eco_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
+	touch $@
+
+views: $(handoff_stamp)
+	@echo "hand-off set is current in $(HANDOFF_DIR)"
 
 # The hand-off set of release 1.1, the functional ECO's top on release 1.0's tile
 views-1.1: tile-views eco-views
+	rm -rf $(HANDOFF_DIR)-1.1 && mkdir -p $(HANDOFF_DIR)-1.1
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR)-1.1 PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	TOP_VIEWS=$(eco_views) TOP_FINAL=$(eco_final) TOP_STAGE=../$(ECO_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
