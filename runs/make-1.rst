@@ -36,7 +36,7 @@ copy have no earlier stamp. The netlist target of ``make equiv`` waits on the
 synthesis stamp the same way.
 
 Two targets had no key. ``make views`` wrote the hand-off set every time, and
-now leaves ``build/handoff/done-KEY``, keyed on the tile's and the ECO's views,
+now leaves ``build/handoff/done-KEY``, keyed on the views of the tile and top that it hands off,
 the hand-off scripts and the clock limits. The model check built its binary by
 date, and now leaves ``build/model/done-KEY``, keyed on its sources, its make
 file and the simulator's version.

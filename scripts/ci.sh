@@ -40,10 +40,12 @@ step() {
 # constraints and its floorplan on the placed tile's abstract. They share no
 # build folder.
 rm -f "$logs"/*.verdict
-steps="model docs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
+steps="model docs configs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
 (
   step model make -s model-check
   step docs make -s docs
+  step configs bash -c 'for config in signoff/dpa_tile.toml signoff/dpa_top.toml signoff/dpa_top-eco.toml \
+    signoff/dpa_tile-rec.toml signoff/dpa_top-rec.toml; do signoff validate "$config" || exit 1; done'
 ) &
 step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants &
 step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,coverage,mutants &

@@ -94,7 +94,7 @@ $(call rec_stamp,$(REC_TOP),views,top): | $(call rec_stamp,$(REC_TOP),final,top)
 	cp $(eco_constraints)/dpa_top*.sdc $(rec_top_views)/
 	touch $@
 
-.PHONY: rec-tile rec-tile-views rec-top rec-top-views rec-picture
+.PHONY: rec-tile rec-tile-views rec-top rec-top-views
 rec-tile: $(call rec_stamp,$(REC_TILE),final,tile)
 rec-tile-views: $(call rec_stamp,$(REC_TILE),views,tile)
 	@echo "recovered tile views are current in $(rec_tile_views)"
@@ -102,15 +102,16 @@ rec-top: $(call rec_stamp,$(REC_TOP),final,top)
 rec-top-views: $(call rec_stamp,$(REC_TOP),views,top)
 	@echo "recovered top views are current in $(rec_top_views)"
 
-# Pictures of both recovered levels
-rec-picture: $(call rec_stamp,$(REC_TILE),final,tile) $(call rec_stamp,$(REC_TOP),final,top)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) MACRO_LEFS= \
-	LAYOUT_DEF=$(rec_tile_final)/dpa_tile.def PICTURE=$(rec_tile_final)/dpa_tile.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	PICTURE_LAYERS="$(PICTURE_LAYERS)" \
-	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(rec_tile_final)/picture.log
-	test -s $(rec_tile_final)/dpa_tile.png
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) MACRO_LEFS='$(layout_macro_lefs)' \
-	LAYOUT_DEF=$(rec_top_final)/dpa_top.def PICTURE=$(rec_top_final)/dpa_top.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	PICTURE_LAYERS="$(PICTURE_LAYERS)" \
-	openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(rec_top_final)/picture.log
-	test -s $(rec_top_final)/dpa_top.png
+# Pictures of the threshold flavours of both levels, before and after the recovery
+# $(call vt_picture,DEF,PICTURE,MACRO_LEFS)
+vt_picture_lefs = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+vt_picture = $(or $(PYTHON_EXE),python3) scripts/vt_picture.py --def $(1) --picture $(2) --width $(PICTURE_WIDTH) \
+	--lef $(vt_picture_lefs) $(3)
+rec_picture_macros = $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef) \
+	$(rec_tile_views)/dpa_tile.lef
+.PHONY: rec-picture
+rec-picture: | $(call rec_stamp,$(REC_TILE),views,tile) $(call rec_stamp,$(REC_TOP),final,top)
+	$(call vt_picture,$(BUILD)/dpa_tile/final/dpa_tile.def,$(rec_tile_final)/dpa_tile_start_vt.png)
+	$(call vt_picture,$(rec_tile_final)/dpa_tile.def,$(rec_tile_final)/dpa_tile_vt.png)
+	$(call vt_picture,$(eco_final)/dpa_top.def,$(rec_top_final)/dpa_top_start_vt.png,$(rec_picture_macros))
+	$(call vt_picture,$(rec_top_final)/dpa_top.def,$(rec_top_final)/dpa_top_vt.png,$(rec_picture_macros))
