@@ -15,6 +15,22 @@ dpa_tile,setup_slack_ns,0.045204
 dpa_tile,synth_cells,28603
 dpa_tile,timed_endpoints,39555
 dpa_tile,wire_length_um,173711
+dpa_tile-rec,bench_bf16_macs_per_cycle,64
+dpa_tile-rec,bench_cycles,10037
+dpa_tile-rec,bench_fp8_macs_per_cycle,256
+dpa_tile-rec,bench_lanes_per_tile,4
+dpa_tile-rec,cell_area_um2,5160.87
+dpa_tile-rec,core_area_um2,8203.06
+dpa_tile-rec,die_area_um2,8293.1
+dpa_tile-rec,excepted_endpoints,0
+dpa_tile-rec,exceptions,6
+dpa_tile-rec,hold_slack_ns,0.008929
+dpa_tile-rec,period_ns,1.176
+dpa_tile-rec,power_mw,10.6133
+dpa_tile-rec,setup_slack_ns,0.040519
+dpa_tile-rec,synth_cells,28603
+dpa_tile-rec,timed_endpoints,39555
+dpa_tile-rec,wire_length_um,173711
 dpa_top,bench_bf16_macs_per_cycle,64
 dpa_top,bench_cycles,10037
 dpa_top,bench_fp8_macs_per_cycle,256
@@ -53,3 +69,22 @@ dpa_top-eco,setup_slack_ns,0.150377
 dpa_top-eco,synth_cells,21237
 dpa_top-eco,timed_endpoints,55014
 dpa_top-eco,wire_length_um,808733
+dpa_top-rec,bench_bf16_macs_per_cycle,64
+dpa_top-rec,bench_cycles,10037
+dpa_top-rec,bench_fp8_macs_per_cycle,256
+dpa_top-rec,bench_lanes_per_tile,4
+dpa_top-rec,bf16_macs_per_cycle_at_4_lanes,64
+dpa_top-rec,cell_area_um2,7247.89
+dpa_top-rec,core_area_um2,49921
+dpa_top-rec,die_area_um2,128228
+dpa_top-rec,excepted_endpoints,17375
+dpa_top-rec,exceptions,15
+dpa_top-rec,fp8_macs_per_cycle_at_4_lanes,256
+dpa_top-rec,hold_slack_ns,0.006503
+dpa_top-rec,max_delays_ns,16.176
+dpa_top-rec,period_ns,1.176
+dpa_top-rec,power_mw,152.188
+dpa_top-rec,setup_slack_ns,0.038969
+dpa_top-rec,synth_cells,21237
+dpa_top-rec,timed_endpoints,55014
+dpa_top-rec,wire_length_um,808733

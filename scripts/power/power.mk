@@ -39,7 +39,8 @@ power-record: power-sessions
 # RECOVERY_BEFORE holds release 1.1's sign-off runs of dpa_tile and dpa_top-eco,
 # and the recovery's own runs are read from this build.
 RECOVERY_BEFORE ?= $(BUILD)/signoff
+RECOVERY_TABLES ?= runs/release-3-tables.rst
 .PHONY: recovery-record
 recovery-record: power-sessions
 	python3 scripts/power/recovery_tables.py --build $(BUILD) --before $(RECOVERY_BEFORE) --after $(BUILD)/signoff \
-	  --clocks $(POWER_DIR) --out runs/recovery-1-tables.rst
+	  --clocks $(POWER_DIR) --out $(RECOVERY_TABLES)
