@@ -15,8 +15,9 @@ rec_top_views := $(BUILD)/$(REC_TOP)/views
 include flow/recovery/dpa_tile.mk flow/recovery/dpa_top.mk
 
 # Keys
-rec_scripts := flow/recovery/leakage_recovery.tcl flow/common/figures.tcl flow/common/stream_gds.py flow/recovery/config.mk
-rec_tile_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/dpa_tile.mk,$(dpa_tile_final_KEY) \
+rec_scripts := flow/recovery/leakage_recovery.tcl flow/recovery/flat_paths.tcl flow/common/figures.tcl \
+	flow/common/stream_gds.py flow/recovery/config.mk
+rec_tile_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/dpa_tile.mk,$(dpa_tile_final_KEY) $(eco_final_KEY) \
 	$(dpa_tile_REPAIR_CORNERS) $(LAYOUT_THREADS))
 rec_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(rec_tile_final_KEY) \
 	$(dpa_tile_VIEW_CORNERS))
@@ -27,17 +28,36 @@ rec_top_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constra
 rec_stamp = $(BUILD)/$(1)/$(2)/done-$(rec_$(3)_$(2)_KEY)
 
 # $(call recovery_step,LEVEL,START_FOLDER,FINAL_FOLDER,SDC,SETTINGS)
-define recovery_step
-	rm -rf $(3) && mkdir -p $(3)
+recovery_step = rm -rf $(3) && mkdir -p $(3) && \
 	DESIGN=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) CORNERS='$($(1)_REPAIR_CORNERS)' \
 	START_DB=$(2)/$(1).odb START_SPEF=$(2)/$(1).spef SDC=$(4) RECOVERY_DIR=$(3) $($(1)_RECOVERY) $(5) \
 	$(LAYOUT_RUN) flow/recovery/leakage_recovery.tcl 2>&1 | tee $(3)/recovery.log
-endef
 
 # Tile: swaps on release 1.1's routed tile, then its GDS
-$(call rec_stamp,$(REC_TILE),final,tile): | $(call stage_stamp,dpa_tile,final)
+# The block is then timed flat with the recovered tile in every copy and
+# release 1.1's top, and the tile cells on flat paths under the guard band
+# keep their masters in the next round, until no round adds one.
+rec_keep := $(BUILD)/$(REC_TILE)/keep.txt
+rec_flat_step = DESIGN=dpa_top PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	TOP_NETLIST=$(eco_final)/dpa_top.v TOP_SPEF=$(eco_final)/dpa_top.spef \
+	BLOCK_NETLIST=$(rec_tile_final)/dpa_tile.v BLOCK_SPEF=$(rec_tile_final)/dpa_tile.spef \
+	SDC=$(eco_constraints)/dpa_top.func.sdc $(dpa_tile_RECOVERY) FLAT_LIST=$(1) \
+	$(LAYOUT_RUN) flow/recovery/flat_paths.tcl 2>&1 | tee $(2)
+$(call rec_stamp,$(REC_TILE),final,tile): | $(call stage_stamp,dpa_tile,final) $(call eco_stamp,final)
 	@echo "leakage recovery of dpa_tile"
-	$(call recovery_step,dpa_tile,$(BUILD)/dpa_tile/final,$(rec_tile_final),constraints/dpa_tile.sdc)
+	mkdir -p $(BUILD)/$(REC_TILE) && rm -f $(rec_keep) && touch $(rec_keep)
+	for round in 1 2 3 4 5 6 7 8; do \
+	  echo "leakage recovery of dpa_tile: round $$round, $$(wc -l < $(rec_keep)) cells kept for flat timing"; \
+	  $(call recovery_step,dpa_tile,$(BUILD)/dpa_tile/final,$(rec_tile_final),constraints/dpa_tile.sdc,KEEP_LIST=$(rec_keep)); \
+	  $(call rec_flat_step,$(BUILD)/$(REC_TILE)/flat_$$round.txt,$(BUILD)/$(REC_TILE)/flat_$$round.log); \
+	  grep -q '^flat_paths: worst' $(BUILD)/$(REC_TILE)/flat_$$round.log; \
+	  before=$$(wc -l < $(rec_keep)); \
+	  cat $(rec_keep) $(BUILD)/$(REC_TILE)/flat_$$round.txt | sed '/^$$/d' | sort -u > $(rec_keep).new; \
+	  mv $(rec_keep).new $(rec_keep); \
+	  if [ "$$(wc -l < $(rec_keep))" -eq "$$before" ]; then break; fi; \
+	  if [ $$round -eq 8 ]; then echo "leakage recovery of dpa_tile: flat timing still adds cells"; exit 1; fi; \
+	done
+	cp $(rec_keep) $(BUILD)/$(REC_TILE)/flat_*.log $(rec_tile_final)/
 	klayout -zz -rd design=dpa_tile -rd def_file=$(rec_tile_final)/dpa_tile.def \
 	  -rd gds_file=$(rec_tile_final)/dpa_tile.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files='$(stream_lefs)' -rd cell_gds_files='$(stream_cells)' \

@@ -258,10 +258,26 @@ proc higher_masters {master_name} {
   return $result
 }
 
+# Read the cells that flat timing of the block asks to keep
+# A run of the tile's stage lists the tile cells on flat paths under the guard
+# band, and the next run keeps them on their masters.
+set kept_cells {}
+if {[info exists ::env(KEEP_LIST)] && [file exists $::env(KEEP_LIST)]} {
+  set channel [open $::env(KEEP_LIST)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set kept_cells $name 1
+    }
+  }
+  close $channel
+}
+
 # Collect the candidates with their start slack
-# Fill, tap and clock cells and every cell under the guard band keep their masters.
+# Fill, tap and clock cells, the kept cells and every cell under the guard
+# band keep their masters.
 set candidates {}
 set under_guard 0
+set kept_for_flat 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master_name [[$inst getMaster] getName]
@@ -270,6 +286,10 @@ foreach inst [$block getInsts] {
   }
   set targets [higher_masters $master_name]
   if {[llength $targets] == 0} {
+    continue
+  }
+  if {[dict exists $kept_cells $name]} {
+    incr kept_for_flat
     continue
   }
   if {![dict exists $sta_cells $name]} {
@@ -284,7 +304,8 @@ foreach inst [$block getInsts] {
   lappend candidates [list $setup $name $master_name $targets $sta_inst]
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
-puts "leakage_recovery: [llength $candidates] candidates, $under_guard cells under the guard band keep their masters"
+puts "leakage_recovery: [llength $candidates] candidates, $under_guard cells under the guard band and\
+  $kept_for_flat on flat paths under it keep their masters"
 
 # Restore every swapped cell whose worst path has fallen under its guard band
 # A swap also changes the load on the cell's drivers and, for a flop, on the
