@@ -1039,3 +1039,11 @@ themselves may bring to the difference between the timers, rounded up.
 The SRAMs have typical views only, with a cell derate in the constraints, so
 both timers read the same estimate on SRAM paths and the guard band adds
 nothing for it. Those paths stay estimates, as in release 1.1.
+
+The tile's own session does not see every path as the block times it: in
+flat timing the timer adds delay where inputs of a cell switch together, and
+a tile-internal path lost up to 60 ps there against the tile's own session.
+So the tile's stage also times the whole block flat at SS after each round,
+with the recovered tile in every copy, and the tile cells on any flat path
+under the tile's guard band keep their masters in the next round, until a
+round adds none.

@@ -53,3 +53,11 @@ signoff-6-eco,signoff,0.150,0.000,0.006,0,0,7247.9
 release-2-tile,signoff,0.045,0.000,0.009,0,0,5160.9
 release-2-top,signoff,0.150,0.000,0.006,0,0,7244.5
 release-2-eco,signoff,0.150,0.000,0.006,0,0,7247.9
+recovery-1-tile,recovery,0.035,0.000,0.009,0,0,5160.9
+recovery-1-top,recovery,0.040,0.000,0.007,0,0,7247.9
+signoff-7-tile,signoff,0.041,0.000,0.009,0,0,5160.9
+signoff-7-top,signoff,0.039,0.000,0.007,0,0,7247.9
+recovery-2-tile,recovery,0.035,0.000,0.009,0,0,5160.9
+recovery-2-top,recovery,0.040,0.000,0.007,0,0,7247.9
+signoff-8-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+signoff-8-top,signoff,0.039,0.000,0.007,0,0,7247.9

@@ -26,8 +26,8 @@ dpa_tile-rec,excepted_endpoints,0
 dpa_tile-rec,exceptions,6
 dpa_tile-rec,hold_slack_ns,0.008929
 dpa_tile-rec,period_ns,1.176
-dpa_tile-rec,power_mw,10.6133
-dpa_tile-rec,setup_slack_ns,0.040519
+dpa_tile-rec,power_mw,10.6303
+dpa_tile-rec,setup_slack_ns,0.042079
 dpa_tile-rec,synth_cells,28603
 dpa_tile-rec,timed_endpoints,39555
 dpa_tile-rec,wire_length_um,173711
@@ -83,7 +83,7 @@ dpa_top-rec,fp8_macs_per_cycle_at_4_lanes,256
 dpa_top-rec,hold_slack_ns,0.006503
 dpa_top-rec,max_delays_ns,16.176
 dpa_top-rec,period_ns,1.176
-dpa_top-rec,power_mw,152.188
+dpa_top-rec,power_mw,152.324
 dpa_top-rec,setup_slack_ns,0.038969
 dpa_top-rec,synth_cells,21237
 dpa_top-rec,timed_endpoints,55014
