@@ -6,9 +6,15 @@ hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
-the block in the core. Its figures come from the build of release 1.1,
-commit c472899 (``runs/release-2.rst``), whose top is the reset interlock ECO
-on release 1.0's routed top, unless a figure names another run.
+the block in the core. Its figures come from the build of release 1.2,
+commit 27ccb12 (``runs/release-3.rst``), the leakage recovery of
+release 1.1's routed tile and top, unless a figure names another run.
+
+Release 1.2 changes only the threshold flavour of cells, so for you only the
+GDS, the Liberty views and the netlists (and the databases that hold them)
+differ from release 1.1's. The outline, pins, LEF abstracts, wires and
+parasitics, constraints and function are release 1.1's, and the SPEF files
+differ only in the cell names that they quote.
 
 Hand-off set
 ------------
@@ -134,42 +140,43 @@ from flat timing of both levels' netlists and parasitics, without derates:
    * - SS
      - Whole block
      - 59,731
-     - 402.0
-     - 443.0
+     - 401.7
+     - 442.8
      - 490.6
-     - 88.6 (100)
+     - 89.0 (100)
    * - SS
      - Worst tile, ``u_tile7``
      - 6,546
-     - 412.6
-     - 441.8
-     - 465.2
-     - 52.6 (80)
+     - 412.4
+     - 441.6
+     - 465.0
+     - 52.7 (80)
    * - FF
      - Whole block
      - 59,731
-     - 239.0
-     - 274.5
+     - 238.7
+     - 274.3
      - 289.5
-     - 50.5 (100)
+     - 50.7 (100)
    * - FF
      - Worst tile, ``u_tile7``
      - 6,546
-     - 260.5
-     - 277.7
-     - 289.0
-     - 28.5 (80)
+     - 260.2
+     - 277.5
+     - 288.9
+     - 28.7 (80)
 
 Balance the core's tree against the block's mean insertion delay, 443 ps at
-SS and 275 ps at FF. The port budgets count from that mean, so a core
+SS and 274 ps at FF. The swapped flops of release 1.2 moved these figures by
+less than 1 ps (release 1.1: skew 88.6 ps at SS and 50.5 ps at FF). The port budgets count from that mean, so a core
 register that is clocked at the mean sees exactly the budgets of the next
 section. The worst register of the block is 491 ps from the pin at SS, within
 the limit of 600 ps.
 
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
-clock on those parasitics gives a skew up to 2.6 ps larger, 91.2 ps at SS
-(``runs/checks.rst``).
+clock on those parasitics gives a larger skew, 91.5 ps at SS
+(``runs/release-3.rst``).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
 registers see 85 to 91 ps of insertion at SS. In scan shift both clocks run at
@@ -264,9 +271,15 @@ the shift time three cycles later, 0.2% of it.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. The LEF's supply pins are the
-grid's M9 straps, 1.9 um wide and 6 um apart for each rail, which run the
-die's full height: 75 for VDD and 76 for VSS. The pins also list the M8
+The block has one supply pair, VDD and VSS. At SS with the testbench's
+workload the block draws 152.32 mW, the eight tiles included (159.6 mW in
+release 1.1). Its leakage at SS is 2.65 mW (5.40 mW in release 1.1):
+0.134 mW in each tile, 0.158 mW in the top's own cells and 1.418 mW
+in the SRAMs, whose figure is the kit views'. Leakage at the typical corner is
+several times lower (``runs/power-1.rst``).
+
+The LEF's supply pins are the grid's M9 straps, 1.9 um wide and 6 um apart
+for each rail, which run the die's full height: 75 for VDD and 76 for VSS. The pins also list the M8
 straps and pieces of the M1 and M2 rails, which need no connection from the
 core.
 
@@ -275,7 +288,7 @@ grid for each rail, the VDD bumps offset by half a pitch from the VSS bumps,
 and a round pad 16 um across at each bump that feeds every M9 strap of its
 net beneath it (*ALMADA-DPA plan*, section Power and IR drop). Connect the
 core's supply with bumps at least this dense and pads at least 16 um across.
-The block's static drop is 1.67% on VDD and 1.62% on VSS of its own 2% share,
+The block's static drop is 1.56% on VDD and 1.51% on VSS of its own 2% share,
 counted from those pads, and a tile's own drop of 0.17% comes on top. If the
 core's bump map is sparser or its pads smaller, the block's drop must be
 analyzed again. The drop in the core's grid and package above the pads is
@@ -293,6 +306,9 @@ What the figures rest on
   1,334 and 36 of the tile's 99 in each run. The windows that no draw took
   were not checked.
 * The IR figures hold for the bump and pad model above.
+* Release 1.2 keeps 30 ps of setup at SS at each level and in flat timing
+  through guard bands of 35 to 58 ps in the flow's timer, derived from release
+  1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery).
 * The SRAMs have no layout in the kit, so the GDS holds empty cells for them
   and no rule was checked inside them.
 

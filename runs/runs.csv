@@ -61,3 +61,5 @@ recovery-2-tile,recovery,0.035,0.000,0.009,0,0,5160.9
 recovery-2-top,recovery,0.040,0.000,0.007,0,0,7247.9
 signoff-8-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 signoff-8-top,signoff,0.039,0.000,0.007,0,0,7247.9
+release-3-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+release-3-top,signoff,0.039,0.000,0.007,0,0,7247.9
