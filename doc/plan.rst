@@ -1047,3 +1047,20 @@ So the tile's stage also times the whole block flat at SS after each round,
 with the recovered tile in every copy, and the tile cells on any flat path
 under the tile's guard band keep their masters in the next round, until a
 round adds none.
+
+Nor does the top's own session see the port budgets as flat timing sets them.
+The constraints count each port budget from the mean clock arrival at the
+registers. The top alone takes that mean over its own registers; flat timing
+takes it over every register of the block, the tiles' included, and it lies
+earlier there, so paths to the output ports have less slack flat than in the
+top's session. On the first build of release 1.2 the path from
+``u_fill.bsc_data[167]`` to ``scan_out[32]`` kept 42.6 ps in the top's stage
+and -5.5 ps in the flow's flat timing, and the project's flat check, on
+sign-off's parasitics, read -12.7 ps. So the top's stage also times the block
+flat at SS after each round, in the func and capture modes (shift runs at a
+10 ns period), with the recovered top and tile, and the top cells on any flat
+path under the flat guard band keep their masters in the next round, until a
+round adds none. Flat paths of the top cross a tile's edge or end at a port,
+so the flat guard band is the top's widest, 58 ps: the difference of 23.1 ps
+in the table above is the largest of these kinds of path, and on the failing
+path sign-off's flat timing read 7.2 ps below the flow's.

@@ -21,7 +21,7 @@ rec_tile_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/dpa_tile.m
 	$(dpa_tile_REPAIR_CORNERS) $(LAYOUT_THREADS))
 rec_tile_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_tile*.sdc),$(rec_tile_final_KEY) \
 	$(dpa_tile_VIEW_CORNERS))
-rec_top_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/dpa_top.mk,$(eco_final_KEY) $(rec_tile_views_KEY) \
+rec_top_final_KEY := $(call content_key,$(rec_scripts) flow/recovery/flat_top_paths.tcl flow/recovery/dpa_top.mk,$(eco_final_KEY) $(rec_tile_views_KEY) \
 	$(dpa_top_REPAIR_CORNERS) $(LAYOUT_THREADS))
 rec_top_views_KEY := $(call content_key,flow/common/views.tcl $(wildcard constraints/dpa_top*.sdc),$(rec_top_final_KEY) \
 	$(dpa_top_VIEW_CORNERS))
@@ -87,11 +87,40 @@ $(call rec_stamp,$(REC_TILE),views,tile): | $(call rec_stamp,$(REC_TILE),final,t
 
 # Top: swaps on release 1.1's routed top, timed with the recovered tile's
 # views, then its GDS with the recovered tile's merged in
+# The block is then timed flat in each mode that times functional paths, with
+# the recovered top and tile, and the top cells on flat paths under the flat
+# guard band keep their masters in the next round, until no round adds one.
 rec_top_lefs = $(stream_lefs) $(addprefix $(LAYOUT_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef \
 	fakeram7_128x64.lef) $(abspath $(rec_tile_views)/dpa_tile.lef)
+rec_top_keep := $(BUILD)/$(REC_TOP)/keep.txt
+rec_top_flat_modes := func capture
+# $(call rec_top_flat_step,MODE,FILE_STEM)
+rec_top_flat_step = DESIGN=dpa_top PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	TOP_NETLIST=$(rec_top_final)/dpa_top.v TOP_SPEF=$(rec_top_final)/dpa_top.spef \
+	BLOCK_NETLIST=$(rec_tile_final)/dpa_tile.v BLOCK_SPEF=$(rec_tile_final)/dpa_tile.spef \
+	SDC=$(eco_constraints)/dpa_top.$(1).sdc GUARD_PS=$(dpa_top_FLAT_GUARD_PS) FLAT_LIST=$(2)_tile.txt TOP_FLAT_LIST=$(2).txt \
+	$(LAYOUT_RUN) flow/recovery/flat_top_paths.tcl > $(2).log 2>&1
 $(call rec_stamp,$(REC_TOP),final,top): | $(call eco_stamp,final) $(call rec_stamp,$(REC_TILE),views,tile)
 	@echo "leakage recovery of dpa_top"
-	$(call recovery_step,dpa_top,$(eco_final),$(rec_top_final),$(eco_constraints)/dpa_top.sdc,TILE_VIEWS=$(rec_tile_views))
+	mkdir -p $(BUILD)/$(REC_TOP) && rm -f $(rec_top_keep) $(BUILD)/$(REC_TOP)/flat_* && touch $(rec_top_keep)
+	for round in 1 2 3 4 5 6 7 8; do \
+	  echo "leakage recovery of dpa_top: round $$round, $$(wc -l < $(rec_top_keep)) cells kept for flat timing"; \
+	  $(call recovery_step,dpa_top,$(eco_final),$(rec_top_final),$(eco_constraints)/dpa_top.sdc,TILE_VIEWS=$(rec_tile_views) KEEP_LIST=$(rec_top_keep)); \
+	  for mode in $(rec_top_flat_modes); do \
+	    ($(call rec_top_flat_step,$$mode,$(BUILD)/$(REC_TOP)/flat_$${round}_$${mode})) & \
+	  done; \
+	  wait; \
+	  for mode in $(rec_top_flat_modes); do \
+	    grep '^flat_top_paths: worst' $(BUILD)/$(REC_TOP)/flat_$${round}_$$mode.log || exit 1; \
+	  done; \
+	  before=$$(wc -l < $(rec_top_keep)); \
+	  cat $(rec_top_keep) $(foreach mode,$(rec_top_flat_modes),$(BUILD)/$(REC_TOP)/flat_$${round}_$(mode).txt) \
+	    | sed '/^$$/d' | sort -u > $(rec_top_keep).new; \
+	  mv $(rec_top_keep).new $(rec_top_keep); \
+	  if [ "$$(wc -l < $(rec_top_keep))" -eq "$$before" ]; then break; fi; \
+	  if [ $$round -eq 8 ]; then echo "leakage recovery of dpa_top: flat timing still adds cells"; exit 1; fi; \
+	done
+	cp $(rec_top_keep) $(BUILD)/$(REC_TOP)/flat_*.log $(rec_top_final)/
 	klayout -zz -rd design=dpa_top -rd def_file=$(rec_top_final)/dpa_top.def \
 	  -rd gds_file=$(rec_top_final)/dpa_top.gds -rd tech_file=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files='$(rec_top_lefs)' -rd cell_gds_files='$(stream_cells) $(rec_tile_views)/dpa_tile.gds' \
