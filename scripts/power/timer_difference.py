@@ -68,7 +68,10 @@ def read_flow(path):
             fail(f"unparsed line in {path}: {line}")
         corner, kind, endpoint, slack = words
         if corner == "SS" and kind == "setup":
-            slacks[endpoint] = float(slack)
+            # an endpoint can have a line for each clock or path group: keep the worst
+            value = float(slack)
+            if endpoint not in slacks or value < slacks[endpoint]:
+                slacks[endpoint] = value
     if not slacks:
         fail(f"no SS setup slack in {path}")
     return slacks
@@ -79,6 +82,8 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="a sign-off run's folder")
     parser.add_argument("--endpoints", type=Path, required=True, help="the flow's endpoints.txt")
     parser.add_argument("--label", required=True, help="what the table compares")
+    parser.add_argument("--flow-below", type=float, default=None,
+                        help="count only endpoints whose flow slack lies under this many ps")
     args = parser.parse_args()
 
     signoff, starts = read_signoff(args.signoff)
@@ -86,14 +91,21 @@ def main():
     common = sorted(set(signoff) & set(flow))
     if not common:
         fail("no endpoint is in both timers")
+    if args.flow_below is not None:
+        common = [endpoint for endpoint in common if flow[endpoint] < args.flow_below]
+        if not common:
+            fail(f"no endpoint in both timers has a flow slack under {args.flow_below} ps")
     kinds = {}
     for endpoint in common:
         kind = f"{side(starts[endpoint], True)} to {side(endpoint, False)}"
         shortfall = flow[endpoint] - signoff[endpoint]
         kinds.setdefault(kind, []).append((shortfall, endpoint, flow[endpoint], signoff[endpoint]))
 
-    print(f"Setup at SS, {args.label}: {len(common)} endpoints in both timers "
-          f"({len(signoff) - len(common)} only in sign-off, {len(flow) - len(common)} only in the flow)")
+    both = len(set(signoff) & set(flow))
+    print(f"Setup at SS, {args.label}: {both} endpoints in both timers "
+          f"({len(signoff) - both} only in sign-off, {len(flow) - both} only in the flow)")
+    if args.flow_below is not None:
+        print(f"Counted: the {len(common)} of them with a flow slack under {args.flow_below:g} ps")
     print()
     print(f"{'Path':<22} {'Endpoints':>9} {'Shortfall':>9}  Worst endpoint (flow, sign-off slack in ps)")
     for kind in sorted(kinds):
