@@ -37,10 +37,11 @@ power-record: power-sessions
 
 # Before-and-after tables of the leakage recovery
 # RECOVERY_BEFORE holds release 1.1's sign-off runs of dpa_tile and dpa_top-eco,
-# and the recovery's own runs are read from this build.
+# and RECOVERY_AFTER the recovery's runs of dpa_tile-rec and dpa_top-rec.
 RECOVERY_BEFORE ?= $(BUILD)/signoff
-RECOVERY_TABLES ?= runs/release-3-tables.rst
+RECOVERY_AFTER ?= $(BUILD)/signoff
+RECOVERY_TABLES ?= runs/release-4-tables.rst
 .PHONY: recovery-record
 recovery-record: power-sessions
-	python3 scripts/power/recovery_tables.py --build $(BUILD) --before $(RECOVERY_BEFORE) --after $(BUILD)/signoff \
+	python3 scripts/power/recovery_tables.py --build $(BUILD) --before $(RECOVERY_BEFORE) --after $(RECOVERY_AFTER) \
 	  --clocks $(POWER_DIR) --out $(RECOVERY_TABLES)

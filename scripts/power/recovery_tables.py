@@ -133,8 +133,15 @@ def main():
 
     for level, before_run, after_run in LEVELS:
         say(f"reading {level}")
-        before = read_report(arguments.before / before_run / "report.json")["figures"]
-        after = read_report(arguments.after / after_run / "report.json")["figures"]
+        before_report = read_report(arguments.before / before_run / "report.json")
+        after_report = read_report(arguments.after / after_run / "report.json")
+        before, after = before_report["figures"], after_report["figures"]
+        # A hardened block inside the level counts with the power of its own sign-off run, where the
+        # run finds one; otherwise only with its Liberty views. The two ways give different macro power.
+        own_runs = [{name for note in report["checks"].get("power", {}).get("notes", [])
+                     for name in re.findall(r"each (\S+) counts with", note)}
+                    for report in (before_report, after_report)]
+        macros_differ = own_runs[0] != own_runs[1]
         clock_cells = read_clock_cells(arguments.clocks / level / "clock_SS.tsv")
 
         # Power by group
@@ -142,10 +149,16 @@ def main():
         for key, label in GROUPS:
             if key not in before or key not in after:
                 fail(f"{key} is missing from a report of {level}")
+            comparable = not (macros_differ and key in ("power_mw", "macro_power_mw"))
             rows.append([label, f"{before[key]:.3f}", f"{after[key]:.3f}", f"{after[key] / before[key]:.3f}"
-                         if before[key] else "-"])
+                         if before[key] and comparable else "-"])
         table(lines, f"{level}: power by group, mW", ["Group", "Release 1.1", "Release 1.2", "Ratio"], rows,
               f"``report.json`` of {before_run} and {after_run} runs")
+        if macros_differ:
+            lines += [f"The runs count hardened blocks differently: with the power of their own sign-off run "
+                      f"{', '.join(sorted(own_runs[0])) or 'none'} before and "
+                      f"{', '.join(sorted(own_runs[1])) or 'none'} after, the others with their Liberty views "
+                      f"alone, so the total and macro rows are not compared.", ""]
 
         # Leakage by flavour and class
         split_before = leakage_split(arguments.before / before_run / "power" / "instances.tsv", clock_cells)
@@ -204,8 +217,16 @@ def main():
              f"{sum(v < 50 for v in flow_after[('SS', 'setup')].values()):,}"],
         ]
         for key in ("clock_latency_ns", "clock_skew_ns", "port_skew_ns"):
+            if key not in after:
+                fail(f"{key} is missing from the report of {after_run}")
+            if key in before:
+                value = f"{before[key] * 1000:.1f} ps"
+            elif "clocks" in before_report.get("not_run", []):
+                value = "not run"
+            else:
+                fail(f"{key} is missing from the report of {before_run}")
             rows.append([key.replace("_ns", "").replace("_", " ").capitalize() + ", sign-off",
-                         f"{before[key] * 1000:.1f} ps", f"{after[key] * 1000:.1f} ps"])
+                         value, f"{after[key] * 1000:.1f} ps"])
         table(lines, f"{level}: timing", ["Figure", "Release 1.1", "Release 1.2"], rows,
               f"{before_run} and {after_run}, and the flow's endpoint slacks before and after the stage")
 
