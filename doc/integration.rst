@@ -7,7 +7,7 @@ control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
 the block in the core. Its figures come from the build of release 1.2,
-commit 27ccb12 (``runs/release-3.rst``), the leakage recovery of
+commit 83de362 (``runs/release-4.rst``), the leakage recovery of
 release 1.1's routed tile and top, unless a figure names another run.
 
 Release 1.2 changes only the threshold flavour of cells, so for you only the
@@ -143,7 +143,7 @@ from flat timing of both levels' netlists and parasitics, without derates:
      - 401.7
      - 442.8
      - 490.6
-     - 89.0 (100)
+     - 88.9 (100)
    * - SS
      - Worst tile, ``u_tile7``
      - 6,546
@@ -176,7 +176,7 @@ the limit of 600 ps.
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
 clock on those parasitics gives a larger skew, 91.5 ps at SS
-(``runs/release-3.rst``).
+(``runs/release-4.rst``).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
 registers see 85 to 91 ps of insertion at SS. In scan shift both clocks run at
@@ -272,9 +272,9 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. At SS with the testbench's
-workload the block draws 152.32 mW, the eight tiles included (159.6 mW in
-release 1.1). Its leakage at SS is 2.65 mW (5.40 mW in release 1.1):
-0.134 mW in each tile, 0.158 mW in the top's own cells and 1.418 mW
+workload the block draws 152.39 mW, the eight tiles included (159.6 mW in
+release 1.1). Its leakage at SS is 2.69 mW (5.40 mW in release 1.1):
+0.134 mW in each tile, 0.203 mW in the top's own cells and 1.418 mW
 in the SRAMs, whose figure is the kit views'. Leakage at the typical corner is
 several times lower (``runs/power-1.rst``).
 
@@ -308,7 +308,9 @@ What the figures rest on
 * The IR figures hold for the bump and pad model above.
 * Release 1.2 keeps 30 ps of setup at SS at each level and in flat timing
   through guard bands of 35 to 58 ps in the flow's timer, derived from release
-  1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery).
+  1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery). Sign-off
+  reads 42.1 ps in the tile and 46.2 ps in the top, and the project's flat
+  check 41.0 ps (``runs/release-4.rst``).
 * The SRAMs have no layout in the kit, so the GDS holds empty cells for them
   and no rule was checked inside them.
 

@@ -1064,3 +1064,12 @@ round adds none. Flat paths of the top cross a tile's edge or end at a port,
 so the flat guard band is the top's widest, 58 ps: the difference of 23.1 ps
 in the table above is the largest of these kinds of path, and on the failing
 path sign-off's flat timing read 7.2 ps below the flow's.
+
+The 4 ps kept in each guard band for the swaps was measured after them on the
+build of release 1.2 (``runs/release-4.rst``, section The timers after the
+swaps), with the same comparison of every endpoint: the worst shortfall of
+each kind of path moved by 0.3 ps at most (the tile's input ports from 11.4
+to 11.7 ps, the top's tile outputs stayed at 23.1 ps), and the top's input
+ports read 8.9 ps better in sign-off than before. The flat check on sign-off's
+parasitics read the worst flat path at 41.0 ps, where the flow's flat timing
+read 35.1 ps.

@@ -63,3 +63,8 @@ signoff-8-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 signoff-8-top,signoff,0.039,0.000,0.007,0,0,7247.9
 release-3-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 release-3-top,signoff,0.039,0.000,0.007,0,0,7247.9
+recovery-3-tile,recovery,0.035,0.000,0.009,0,0,5160.9
+recovery-3-top,recovery,0.058,0.000,0.007,0,0,7247.9
+release-4-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+release-4-top,signoff,0.046,0.000,0.007,0,0,7247.9
+signoff-9-top,signoff,0.046,0.000,0.007,0,0,7247.9

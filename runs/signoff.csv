@@ -80,11 +80,11 @@ dpa_top-rec,die_area_um2,128228
 dpa_top-rec,excepted_endpoints,17375
 dpa_top-rec,exceptions,15
 dpa_top-rec,fp8_macs_per_cycle_at_4_lanes,256
-dpa_top-rec,hold_slack_ns,0.006503
+dpa_top-rec,hold_slack_ns,0.006538
 dpa_top-rec,max_delays_ns,16.176
 dpa_top-rec,period_ns,1.176
-dpa_top-rec,power_mw,152.324
-dpa_top-rec,setup_slack_ns,0.038969
+dpa_top-rec,power_mw,152.388
+dpa_top-rec,setup_slack_ns,0.046189
 dpa_top-rec,synth_cells,21237
 dpa_top-rec,timed_endpoints,55014
 dpa_top-rec,wire_length_um,808733
