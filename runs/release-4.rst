@@ -109,6 +109,23 @@ The hand-off set (``make views``, on the same build)::
     handoff: 41 files in build/handoff
     handoff: PASS
 
+A build folder kept with a new checkout
+---------------------------------------
+
+Over the same build folder, in a new checkout of d894bef, which holds these
+records and the changed table scripts, ``make -n`` of the final targets of
+both levels, the ECO and the recovery (``tile-views top-views eco-views
+rec-tile-views rec-top-views views``) lists no stage to run::
+
+    echo "tile views are current in build/dpa_tile/views"
+    ls build/dpa_tile/views
+    echo "top views are current in build/dpa_top/views"
+    ls build/dpa_top/views
+    echo "ECO views are current in build/dpa_top-eco/views"
+    echo "recovered tile views are current in build/dpa_tile-rec/views"
+    echo "recovered top views are current in build/dpa_top-rec/views"
+    echo "hand-off set is current in build/handoff"
+
 The record
 ----------
 
