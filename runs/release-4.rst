@@ -262,8 +262,11 @@ What failed or was not checked
   minutes and left nothing that later runs read.
 * The tile's flat loop printed 707, 808, 818 and 845 cells kept before rounds
   2 to 5, where ``runs/recovery-1.rst`` lists 296, 371, 380 and 402 tile cells
-  kept; the swaps (8,976) and every figure of the tile are the same. The
-  difference in the counts was not traced.
+  kept. The stage's log of this build gives both: the kept list holds every
+  cell on the flat paths, and 296, 371, 380 and 402 of them are cells that the
+  stage could otherwise swap (the rest are RVT already or in the clock
+  network). The same holds for the top's list above, of which 592, 717, 754
+  and 786 cells in rounds 2 to 5 could otherwise swap.
 * The flow's flat timing, on the flow's extraction, read the worst flat path
   at 35.1 ps, and the project's check, on sign-off's parasitics, at 41.0 ps.
   Top paths to output ports keep at least 58 ps in the flow's flat timing.
