@@ -31,6 +31,21 @@ endif
 # $(call content_key,FILES,SETTINGS)
 content_key = $(shell { sha256sum $(sort $(1)) 2>&1; printf '%s\n' $(2); } | sha256sum | cut -c1-16)
 
+# Runs of several steps that go on after a failure, as make -k does
+# GNU make runs a recipe line that holds $(MAKE) even under make -n, and the
+# whole line with it. So a step that runs a sign-off, a check or a build never
+# shares a line with $(MAKE): each step stands on a line of its own, a step
+# that fails writes its name to the run's list, and the last line fails when
+# the list is not empty. make -n then prints every step, and runs only the
+# calls of make, which print theirs.
+# $(call steps_begin,LIST) on the first line, $(call step_failed,LIST,NAME) at
+# the end of each step's line and $(call steps_end,LIST,RUN) on the last.
+steps_list = $(BUILD)/steps/$(1).failed
+steps_begin = mkdir -p $(BUILD)/steps && rm -f $(call steps_list,$(1))
+step_failed = || echo "$(2)" >> $(call steps_list,$(1))
+steps_end = if [ -s $(call steps_list,$(1)) ]; then echo "$(2): failed: $$(tr '\n' ' ' < $(call steps_list,$(1)))"; exit 1; fi; \
+	echo "$(2): every step passed"
+
 include tools/tools.mk
 include flow/synth/settings.mk
 
@@ -121,21 +136,21 @@ include scripts/power/power.mk
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: tile-views top-views eco-views rec-tile-views rec-top-views
-	status=0; \
-	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dpa_top-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks-rec || status=1; \
-	exit $$status
+	@$(call steps_begin,signoff)
+	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_tile-rec)
+	signoff run signoff/dpa_top-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_top-rec)
+	$(MAKE) -k checks-rec $(call step_failed,signoff,checks-rec)
+	@$(call steps_end,signoff,signoff)
 
 # Sign-off of release 1.1 and release 1.0's top, as that release ran it
 signoff-1.1: tile-views top-views eco-views
-	status=0; \
-	signoff run signoff/dpa_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dpa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dpa_top-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
-	exit $$status
+	@$(call steps_begin,signoff-1.1)
+	signoff run signoff/dpa_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.1,dpa_tile)
+	signoff run signoff/dpa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.1,dpa_top)
+	signoff run signoff/dpa_top-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.1,dpa_top-eco)
+	$(MAKE) -k checks $(call step_failed,signoff-1.1,checks)
+	$(MAKE) -k checks-eco $(call step_failed,signoff-1.1,checks-eco)
+	@$(call steps_end,signoff-1.1,signoff-1.1)
 
 # Reference model self-check
 model-check:

@@ -116,6 +116,8 @@ flat_environment = TOP=dpa_top BLOCK=dpa_tile CONSTRAINTS=$(CHECK_CONSTRAINTS) \
 	BLOCK_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/layout/final.v \
 	BLOCK_SPEF_PATTERN=$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/parasitics/CORNER.spef
 CLOCK_CORNERS ?= SS FF
+# checks-eco and checks-rec set CLOCK_LEVEL=block, so that a missing sign-off
+# run fails there instead of timing the tile alone.
 CLOCK_LEVEL ?= $(if $(wildcard $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v),block,tile)
 clock_limits = INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) TILE_SKEW_LIMIT_PS=$(TILE_SKEW_LIMIT_PS) \
 	BLOCK_SKEW_LIMIT_PS=$(BLOCK_SKEW_LIMIT_PS)
@@ -153,17 +155,17 @@ eco_check_settings = CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_TOP=$(ECO_LEVEL) CHECK_C
 
 .PHONY: checks-eco
 checks-eco: $(call eco_stamp,source)
-	status=0; \
+	@$(call steps_begin,checks-eco)
 	$(MAKE) --no-print-directory check-scan-dpa_top LEVEL=dpa_top SCAN_NETLIST=$(eco_final)/dpa_top.v \
-	  $(eco_check_settings) || status=1; \
-	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(eco_final)/dpa_top.def || status=1; \
-	for order in presetn_first clk_first; do \
-	  $(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=$$order FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
-	    $(eco_check_settings) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory check-clock $(eco_check_settings) || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing $(eco_check_settings) || status=1; \
-	exit $$status
+	  $(eco_check_settings) $(call step_failed,checks-eco,scan)
+	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(eco_final)/dpa_top.def $(call step_failed,checks-eco,vt-dpa_top)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=presetn_first FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	  $(eco_check_settings) $(call step_failed,checks-eco,four-state-presetn_first)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=clk_first FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	  $(eco_check_settings) $(call step_failed,checks-eco,four-state-clk_first)
+	$(MAKE) --no-print-directory check-clock CLOCK_LEVEL=block $(eco_check_settings) $(call step_failed,checks-eco,clock)
+	$(MAKE) --no-print-directory check-flat-timing $(eco_check_settings) $(call step_failed,checks-eco,flat-timing)
+	@$(call steps_end,checks-eco,checks-eco)
 
 # The same checks on release 1.2's top, the leakage recovery of release 1.1's
 # Scan, SLVT share, clock and flat timing read the recovered tile and top and
@@ -176,21 +178,22 @@ rec_check_settings = CHECK_DIR=$(REC_CHECK_DIR) SIGNOFF_TOP=$(REC_TOP) SIGNOFF_T
 
 .PHONY: checks-rec
 checks-rec: $(call eco_stamp,source)
-	status=0; \
-	mkdir -p $(REC_CHECK_DIR)/dpa_top; \
+	@$(call steps_begin,checks-rec)
+	mkdir -p $(REC_CHECK_DIR)/dpa_top
 	DESIGN=dpa_top CHECK_STAGE=place CHECK_DEF=$(rec_top_final)/dpa_top.def TILE_VIEWS=$(rec_tile_views) \
 	  PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(REC_CHECK_DIR)/dpa_top/floorplan.log \
-	  || status=1; \
-	grep -q '^check_floorplan: all checks passed' $(REC_CHECK_DIR)/dpa_top/floorplan.log || status=1; \
+	  $(call step_failed,checks-rec,floorplan)
+	grep -q '^check_floorplan: all checks passed' $(REC_CHECK_DIR)/dpa_top/floorplan.log \
+	  $(call step_failed,checks-rec,floorplan-verdict)
 	$(MAKE) --no-print-directory check-scan-dpa_top LEVEL=dpa_top SCAN_NETLIST=$(rec_top_final)/dpa_top.v \
-	  SCAN_TILE_NETLIST=$(rec_tile_final)/dpa_tile.v $(rec_check_settings) || status=1; \
-	$(MAKE) --no-print-directory check-vt-dpa_tile VT_INPUT=$(rec_tile_final)/dpa_tile.def || status=1; \
-	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(rec_top_final)/dpa_top.def || status=1; \
-	for order in presetn_first clk_first; do \
-	  $(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=$$order FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
-	    $(rec_check_settings) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory check-clock $(rec_check_settings) || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing $(rec_check_settings) || status=1; \
-	exit $$status
+	  SCAN_TILE_NETLIST=$(rec_tile_final)/dpa_tile.v $(rec_check_settings) $(call step_failed,checks-rec,scan)
+	$(MAKE) --no-print-directory check-vt-dpa_tile VT_INPUT=$(rec_tile_final)/dpa_tile.def $(call step_failed,checks-rec,vt-dpa_tile)
+	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(rec_top_final)/dpa_top.def $(call step_failed,checks-rec,vt-dpa_top)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=presetn_first FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	  $(rec_check_settings) $(call step_failed,checks-rec,four-state-presetn_first)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=clk_first FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	  $(rec_check_settings) $(call step_failed,checks-rec,four-state-clk_first)
+	$(MAKE) --no-print-directory check-clock CLOCK_LEVEL=block $(rec_check_settings) $(call step_failed,checks-rec,clock)
+	$(MAKE) --no-print-directory check-flat-timing $(rec_check_settings) $(call step_failed,checks-rec,flat-timing)
+	@$(call steps_end,checks-rec,checks-rec)

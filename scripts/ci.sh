@@ -40,7 +40,10 @@ step() {
 # constraints and its floorplan on the placed tile's abstract. They share no
 # build folder.
 rm -f "$logs"/*.verdict
-steps="model docs configs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
+steps="dry-run model docs configs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
+# make -n signoff prints the sign-off's commands and runs none, before anything is built
+step dry-run scripts/dry_run.sh signoff 120 '^signoff run signoff/dpa_tile-rec.toml' \
+  '^signoff run signoff/dpa_top-rec.toml' '^make -k checks-rec'
 (
   step model make -s model-check
   step docs make -s docs
