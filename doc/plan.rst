@@ -1073,3 +1073,50 @@ to 11.7 ps, the top's tile outputs stayed at 23.1 ps), and the top's input
 ports read 8.9 ps better in sign-off than before. The flat check on sign-off's
 parasitics read the worst flat path at 41.0 ps, where the flow's flat timing
 read 35.1 ps.
+
+The leakage goals
+~~~~~~~~~~~~~~~~~
+
+Each level's goal takes 60% of the leakage that its stage can change, from
+release 1.1's sign-off run of the level at the power corner (SS, sign-off's
+workload), and each level's power may not rise above release 1.1's.
+
+The tile's ``leakage_power_mw`` is its standard cells alone, so its goal is
+60% of release 1.1's 0.38028 mW (release-2-tile): at most 0.22817 mW.
+
+The top's ``leakage_power_mw`` counts the top's own standard cells and its 11
+SRAMs; the eight tiles are not in it, since sign-off takes their power from
+the tile's own run. The stage swaps standard cells only and leaves the SRAMs'
+leakage as the kit views give it, so the goal is the SRAMs' leakage of release
+1.1 plus 60% of its standard cells' leakage. Both parts come from the
+per-instance power table (``power/instances.tsv``) of release 1.1's sign-off
+run of the top, ``make leakage-goal`` adds them up (``scripts/power/leakage_goal.py``,
+which stops unless the table's sum equals the run's ``leakage_power_mw``), and
+it printed, for the run of release 1.1's top that the release 1.2 build made
+again from the ECO's database (``runs/release-4.rst``, whose figures equal
+release-2-eco's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, release 1.1's top at SS
+     - Leakage
+   * - ``leakage_power_mw`` of the run
+     - 2.354291 mW
+   * - 11 SRAMs (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``)
+     - 1.417900 mW
+   * - Standard cells, 56,300 with leakage
+     - 0.936391 mW
+   * - Goal, 1.417900 + 0.6 x 0.936391
+     - 1.979735 mW, bound 1.97973 mW
+
+The table of release-2-eco (``runs/power-1-tables.rst``) gives the same parts,
+1.418 and 0.936 mW. The goal was first stated as 60% of the whole 2.35429 mW,
+1.41257 mW. That lay below the SRAMs' own 1.4179 mW, which no swap of
+standard cells can reach, and release 1.2's first builds missed it at 1.576
+and 1.621 mW (``runs/release-3.rst``, ``runs/release-4.rst``); the goal now
+takes 60% of what the stage changes, as the tile's does.
+
+Over the whole block, eight tiles and the top, release 1.1 leaked
+8 x 0.380 + 2.354 = 5.40 mW at SS. That figure has no goal of its own; the
+release records give it beside the two levels' figures.

@@ -45,3 +45,10 @@ RECOVERY_TABLES ?= runs/release-4-tables.rst
 recovery-record: power-sessions
 	python3 scripts/power/recovery_tables.py --build $(BUILD) --before $(RECOVERY_BEFORE) --after $(RECOVERY_AFTER) \
 	  --clocks $(POWER_DIR) --out $(RECOVERY_TABLES)
+
+# The top's leakage goal of release 1.2 from release 1.1's sign-off run of the
+# top: the SRAMs' leakage plus 60% of the standard cells'
+LEAKAGE_BEFORE ?= $(RECOVERY_BEFORE)/dpa_top-eco
+.PHONY: leakage-goal
+leakage-goal:
+	python3 scripts/power/leakage_goal.py --run $(LEAKAGE_BEFORE)
