@@ -7,8 +7,10 @@ control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
 the block in the core. Its figures come from the build of release 1.2,
-commit 83de362 (``runs/release-4.rst``), the leakage recovery of
-release 1.1's routed tile and top, unless a figure names another run.
+commit 68e1831 (``runs/release-5.rst``), the leakage recovery of
+release 1.1's routed tile and top, unless a figure names another run. That
+build's databases, views and GDS equal those of the first build of release
+1.2 (``runs/release-4.rst``) byte for byte.
 
 Release 1.2 changes only the threshold flavour of cells, so for you only the
 GDS, the Liberty views and the netlists (and the databases that hold them)
@@ -176,7 +178,7 @@ the limit of 600 ps.
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
 clock on those parasitics gives a larger skew, 91.5 ps at SS
-(``runs/release-4.rst``).
+(``runs/release-5.rst``).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
 registers see 85 to 91 ps of insertion at SS. In scan shift both clocks run at
@@ -310,7 +312,7 @@ What the figures rest on
   through guard bands of 35 to 58 ps in the flow's timer, derived from release
   1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery). Sign-off
   reads 42.1 ps in the tile and 46.2 ps in the top, and the project's flat
-  check 41.0 ps (``runs/release-4.rst``).
+  check 41.0 ps (``runs/release-5.rst``).
 * The SRAMs have no layout in the kit, so the GDS holds empty cells for them
   and no rule was checked inside them.
 

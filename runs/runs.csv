@@ -68,3 +68,7 @@ recovery-3-top,recovery,0.058,0.000,0.007,0,0,7247.9
 release-4-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 release-4-top,signoff,0.046,0.000,0.007,0,0,7247.9
 signoff-9-top,signoff,0.046,0.000,0.007,0,0,7247.9
+signoff-10-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+signoff-10-top,signoff,0.046,0.000,0.007,0,0,7247.9
+release-5-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+release-5-top,signoff,0.046,0.000,0.007,0,0,7247.9
