@@ -10,6 +10,9 @@ SIM_VERILATE := poppy verilate
 EQUIV_RUN := eqcheck
 TOOLS_DIR := tools
 
+# Router settings by stage of the top of release 1.3, which its stages source
+AREA_HOOKS := $(TOOLS_DIR)/hooks/dpa_top-area.tcl
+
 # Synthesis
 # $(call synth_recipe,LEVEL,FOLDER,PARAMETERS,SDC)
 # The run record turns a failed script or SDC command into a nonzero exit. A
