@@ -4,7 +4,7 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/common/checks.tcl
 source flow/common/figures.tcl
 load_stage $design eco
-set report_dir build/$design/final
+set report_dir $::stage_root/$design/final
 
 # Fill every gap in the rows
 # The kit's rules need every row filled, and filler cells carry only the rails,

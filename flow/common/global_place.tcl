@@ -10,6 +10,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 0
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
+stage_hook global_place
 
 # Place once for wire length to order the scan chains
 global_placement -density $place_density
@@ -17,7 +18,7 @@ stitch_scan_chains $scan_in_ports $scan_out_ports $sync_patterns $lockup_master
 global_connect
 
 # Place again for timing, from where the cells stand
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -skip_initial_place -density $place_density {*}$timing_place_options
 
 # Stop on faults that later stages would carry
 check_endpoints

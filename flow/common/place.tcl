@@ -9,9 +9,14 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+stage_hook place
 
 # Buffer and size, then legalize
+# A second build of a level may first plan some nets' buffers itself.
 estimate_parasitics -placement
+foreach script $place_scripts {
+  source $script
+}
 repair_design
 global_connect
 detailed_placement

@@ -10,7 +10,7 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Report the worst paths with their stages
-set report_dir build/$design/place
+set report_dir $::stage_root/$design/place
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report_dir/timing_max.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/timing_min.rpt
 set worst_setup [worst_slack -max]

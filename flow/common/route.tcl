@@ -5,13 +5,14 @@ source flow/common/checks.tcl
 source flow/common/figures.tcl
 load_stage $design clock
 set_dont_use $dont_use_cells
-set report_dir build/$design/route
+set report_dir $::stage_root/$design/route
 
 # Time the ports from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layers $clock_wire_layers
+stage_hook route
 
 # Route on the gcell grid, which must end without overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,7 +29,7 @@ report_stage_timing global_route $corners $report_dir
 # one leaves around the hold buffers.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect
 detailed_placement
 check_placement

@@ -37,14 +37,33 @@ foreach lib_corner $corners {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
 
 # Stage databases
-# STAGE_ROOT lets a trial write its stage beside the flow's own.
+# STAGE_ROOT puts a level's stages, reports included, in a folder of their own,
+# read and written there, as a trial or a second build of the level does.
 set ::stage_root build
 if {[info exists ::env(STAGE_ROOT)]} {
   set ::stage_root $::env(STAGE_ROOT)
 }
 
+# Options that a second build of a level adds to its placement, repair and
+# clock tree steps, scripts that its placement and clock tree stages run
+# ahead of their repair, and a script of tool settings that each stage reads once its
+# constraints are in (STAGE_HOOKS, sourced at global level with ::hook_stage
+# naming the stage). The levels' first builds have neither.
+set timing_place_options {}
+set hold_repair_options {}
+set register_tree_options {}
+set place_scripts {}
+set clock_scripts {}
+proc stage_hook {stage} {
+  if {[info exists ::env(STAGE_HOOKS)]} {
+    set ::hook_stage $stage
+    puts "hook: $::env(STAGE_HOOKS) at $stage"
+    uplevel #0 [list source $::env(STAGE_HOOKS)]
+  }
+}
+
 proc load_stage {design stage} {
-  read_db build/$design/$stage/$design.odb
+  read_db $::stage_root/$design/$stage/$design.odb
 }
 
 proc save_stage {design stage} {

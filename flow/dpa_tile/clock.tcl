@@ -5,7 +5,7 @@ source flow/common/checks.tcl
 source flow/common/figures.tcl
 load_stage $design place
 set_dont_use $dont_use_cells
-set report_dir build/$design/clock
+set report_dir $::stage_root/$design/clock
 
 # Time with ideal clocks while the tree is built
 set ::clock_tree_built 0

@@ -5,13 +5,13 @@ source flow/common/checks.tcl
 source flow/common/figures.tcl
 load_stage $design route
 set_dont_use $dont_use_cells
-set report_dir build/$design/eco
+set report_dir $::stage_root/$design/eco
 
 # Time the routed wires at both corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
-read_routed_parasitics build/$design/route/$design.spef $corners
+read_routed_parasitics $::stage_root/$design/route/$design.spef $corners
 report_stage_timing routed $corners $report_dir
 
 # Find what the routed timing misses
@@ -32,7 +32,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 if {[llength $misses] == 0} {
   puts "eco: the routed tile misses nothing, so the database is kept as routed"
   foreach suffix {odb def v spef} {
-    file copy -force build/$design/route/$design.$suffix $report_dir/$design.$suffix
+    file copy -force $::stage_root/$design/route/$design.$suffix $report_dir/$design.$suffix
   }
   exit
 }

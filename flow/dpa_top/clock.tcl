@@ -6,7 +6,7 @@ source flow/common/figures.tcl
 source flow/dpa_top/tree_figures.tcl
 load_stage $design place
 set_dont_use $dont_use_cells
-set report_dir build/$design/clock
+set report_dir $::stage_root/$design/clock
 set block [ord::get_db_block]
 
 # Time with ideal clocks while the tree is built
@@ -14,6 +14,7 @@ set ::clock_tree_built 0
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layers $clock_wire_layers
+stage_hook clock
 
 # Find the instances of some masters
 proc instances_of {masters} {
@@ -181,7 +182,7 @@ foreach macro [concat $tiles $srams] {
 
 # Build the register trees of clk and pclk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$register_tree_options
 set_propagated_clock [all_clocks]
 
 # Give each SRAM a buffer beside its clock pin, fed like the nearest ungated leaf
@@ -287,6 +288,11 @@ puts "clock: $delay_count buffers ahead of the register tree"
 global_connect
 detailed_placement
 
+# A second build of the top may change the netlist to suit the built tree
+foreach script $clock_scripts {
+  source $script
+}
+
 # Time the ports from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -298,7 +304,7 @@ report_stage_timing built $corners $report_dir
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect
 detailed_placement
 check_placement

@@ -6,14 +6,15 @@ source flow/common/figures.tcl
 source flow/dpa_top/tree_figures.tcl
 load_stage $design route
 set_dont_use $dont_use_cells
-set report_dir build/$design/eco
+set report_dir $::stage_root/$design/eco
 set block [ord::get_db_block]
 
 # Time the routed wires at both corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
-read_routed_parasitics build/$design/route/$design.spef $corners
+read_routed_parasitics $::stage_root/$design/route/$design.spef $corners
+stage_hook eco
 report_stage_timing routed $corners $report_dir
 report_block_clock routed $corners $report_dir/block_routed.rpt
 
@@ -37,7 +38,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 if {[llength $misses] == 0} {
   puts "eco: the routed top misses nothing, so the routed database stands"
   foreach suffix {odb def v spef} {
-    file copy -force build/$design/route/$design.$suffix $report_dir/$design.$suffix
+    file copy -force $::stage_root/$design/route/$design.$suffix $report_dir/$design.$suffix
   }
   exit
 }
@@ -79,7 +80,7 @@ if {"slew, capacitance or fanout" in $misses} {
   repair_design
 }
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect
 
 # Legalize the new and resized cells, holding every other cell in place

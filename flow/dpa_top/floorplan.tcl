@@ -143,10 +143,47 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/dpa_top/pdn.tcl
 
 # Place the clock at the southwest corner and the ports on the band's ends
-place_pin -pin_name $clock_port -layer $clock_pin_layer -location $clock_pin_location -force_to_die_boundary
-set band_span [expr {$band_low + 1}]-[expr {$band_high - 1}]
-set_io_pin_constraint -pin_names [lmap port [get_ports $west_ports] {get_name $port}] -region left:$band_span
-set_io_pin_constraint -pin_names [lmap port [get_ports $east_ports] {get_name $port}] -region right:$band_span
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# PIN_DEF names a layout whose pins are frozen: each signal pin then takes its
+# layer, place, size and status from there, since the pin placer orders pins by the netlist
+# and another netlist of the same ports gets another order.
+if {[info exists ::env(PIN_DEF)]} {
+  set channel [open $::env(PIN_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+    error "floorplan: no pins in $::env(PIN_DEF)"
+  }
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set copied 0
+  foreach entry [split [string map {";\n" "\x01"} $pin_text] "\x01"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> pin_name] || [regexp {\+ USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+        ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> status x y]} {
+      error "floorplan: pin $pin_name of $::env(PIN_DEF) has no single placed shape"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    place_pin -pin_name $pin_name -layer $layer -location [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] \
+      [expr {($y + ($y1 + $y2) / 2.0) / $units}]] -pin_size [list [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+    foreach bpin [[$block findBTerm $pin_name] getBPins] {
+      # The database calls a DEF pin status of FIXED FIRM
+      $bpin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+    }
+    incr copied
+  }
+  set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] \
+    {^(POWER|GROUND)$}]]
+  if {$copied != $signal_ports} {
+    error "floorplan: $copied signal pins in $::env(PIN_DEF), for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied pins placed as in $::env(PIN_DEF)"
+} else {
+  place_pin -pin_name $clock_port -layer $clock_pin_layer -location $clock_pin_location -force_to_die_boundary
+  set band_span [expr {$band_low + 1}]-[expr {$band_high - 1}]
+  set_io_pin_constraint -pin_names [lmap port [get_ports $west_ports] {get_name $port}] -region left:$band_span
+  set_io_pin_constraint -pin_names [lmap port [get_ports $east_ports] {get_name $port}] -region right:$band_span
+  place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage $design floorplan

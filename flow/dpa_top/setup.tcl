@@ -124,3 +124,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# A second build of the top reads its own changes of these settings
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}
