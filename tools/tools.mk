@@ -10,10 +10,8 @@ SIM_VERILATE := poppy verilate
 EQUIV_RUN := eqcheck
 TOOLS_DIR := tools
 
-# Router settings by stage of the top of release 1.3, which its stages source,
-# and those of its trial builds
+# Router settings by stage of the top of release 1.3, which its stages source
 AREA_HOOKS := $(TOOLS_DIR)/hooks/dpa_top-area.tcl
-AREA_TRIAL_HOOKS := $(TOOLS_DIR)/hooks/area-trials
 
 # Synthesis
 # $(call synth_recipe,LEVEL,FOLDER,PARAMETERS,SDC)
