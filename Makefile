@@ -61,7 +61,7 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff signoff-1.1 views views-1.1 \
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff signoff-1.1 signoff-1.2 views views-1.1 views-1.2 \
 	ci model-check docs
 all: synth-all
 
@@ -124,23 +124,33 @@ $(call synth_folder,$(LEVEL))/$(LEVEL).v: | $(call synth_stamp,$(LEVEL))
 include $(wildcard flow/layout.mk)
 include flow/dpa_top-eco/config.mk
 include flow/recovery/config.mk
+include flow/dpa_top-area/config.mk
+include scripts/area/area.mk
 include scripts/checks.mk
 include scripts/power/power.mk
 
-# Sign-off of release 1.2, every level in order
-# Both layouts, release 1.0's top, the functional ECO on it and the leakage
-# recovery of release 1.1's tile and top are rebuilt from this checkout
-# first. Both configurations and the project's checks of the recovered top run
-# even when one fails, and the target fails if any did.
+# Sign-off of release 1.3, every level in order
+# Both layouts, release 1.0's top, the functional ECO on it, the leakage
+# recovery of release 1.1's tile and the new top are rebuilt from this
+# checkout first. Both configurations and the project's checks of the new top
+# run even when one fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: tile-views top-views eco-views rec-tile-views rec-top-views
+signoff: tile-views eco-views rec-tile-views area-views
 	@$(call steps_begin,signoff)
 	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_tile-rec)
-	signoff run signoff/dpa_top-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_top-rec)
-	$(MAKE) -k checks-rec $(call step_failed,signoff,checks-rec)
+	signoff run signoff/dpa_top-area.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_top-area)
+	$(MAKE) -k checks-area $(call step_failed,signoff,checks-area)
 	@$(call steps_end,signoff,signoff)
+
+# Sign-off of release 1.2, the leakage recovery of release 1.1's tile and top
+signoff-1.2: tile-views top-views eco-views rec-tile-views rec-top-views
+	@$(call steps_begin,signoff-1.2)
+	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.2,dpa_tile-rec)
+	signoff run signoff/dpa_top-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.2,dpa_top-rec)
+	$(MAKE) -k checks-rec $(call step_failed,signoff-1.2,checks-rec)
+	@$(call steps_end,signoff-1.2,signoff-1.2)
 
 # Sign-off of release 1.1 and release 1.0's top, as that release ran it
 signoff-1.1: tile-views top-views eco-views
@@ -168,22 +178,30 @@ ci:
 	scripts/ci.sh
 
 # Hand-off set of both levels, with stand-alone constraints and the block's clock report
-# The tile and top are release 1.2's, the leakage recovery of release 1.1's.
+# The tile is release 1.2's recovered tile and the top release 1.3's.
 HANDOFF_DIR := $(BUILD)/handoff
 handoff_KEY := $(call content_key,scripts/handoff.sh scripts/compare_sdc.sh scripts/clock_report.sh \
-	scripts/clock_report.tcl,$(rec_tile_views_KEY) $(rec_top_views_KEY) $(clock_limits))
+	scripts/clock_report.tcl,$(rec_tile_views_KEY) $(area_views_KEY) $(clock_limits))
 handoff_stamp := $(HANDOFF_DIR)/done-$(handoff_KEY)
 
-$(handoff_stamp): | $(call rec_stamp,$(REC_TILE),views,tile) $(call rec_stamp,$(REC_TOP),views,top)
+$(handoff_stamp): | $(call rec_stamp,$(REC_TILE),views,tile) $(area_views_stamp)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	TILE_VIEWS=$(rec_tile_views) TILE_FINAL=$(rec_tile_final) TILE_STAGE=../$(REC_TILE)/final \
-	TOP_VIEWS=$(rec_top_views) TOP_FINAL=$(rec_top_final) TOP_STAGE=../$(REC_TOP)/final TOP_CONSTRAINTS=$(eco_constraints) \
+	TOP_VIEWS=$(area_views) TOP_FINAL=$(area_final) TOP_STAGE=../$(AREA_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
 	touch $@
 
 views: $(handoff_stamp)
 	@echo "hand-off set is current in $(HANDOFF_DIR)"
+
+# The hand-off set of release 1.2, the leakage recovery of release 1.1's tile and top
+views-1.2: | $(call rec_stamp,$(REC_TILE),views,tile) $(call rec_stamp,$(REC_TOP),views,top)
+	rm -rf $(HANDOFF_DIR)-1.2 && mkdir -p $(HANDOFF_DIR)-1.2
+	BUILD=$(BUILD) OUT=$(HANDOFF_DIR)-1.2 PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	TILE_VIEWS=$(rec_tile_views) TILE_FINAL=$(rec_tile_final) TILE_STAGE=../$(REC_TILE)/final \
+	TOP_VIEWS=$(rec_top_views) TOP_FINAL=$(rec_top_final) TOP_STAGE=../$(REC_TOP)/final TOP_CONSTRAINTS=$(eco_constraints) \
+	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
 
 # The hand-off set of release 1.1, the functional ECO's top on release 1.0's tile
 views-1.1: tile-views eco-views

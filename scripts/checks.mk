@@ -197,3 +197,37 @@ checks-rec: $(call eco_stamp,source)
 	$(MAKE) --no-print-directory check-clock CLOCK_LEVEL=block $(rec_check_settings) $(call step_failed,checks-rec,clock)
 	$(MAKE) --no-print-directory check-flat-timing $(rec_check_settings) $(call step_failed,checks-rec,flat-timing)
 	@$(call steps_end,checks-rec,checks-rec)
+
+# The same checks on release 1.3's top, release 1.1's function built again
+# Scan, SLVT share, clock and flat timing read the new top, the recovered tile
+# and their sign-off runs, the floorplan check reads the new top's DEF, the
+# frozen floorplan check compares its tiles, SRAMs, pins and power grid with
+# release 1.1's, and the four-state check runs release 1.1's RTL in both
+# orders, which the new top implements.
+AREA_CHECK_DIR := $(BUILD)/checks-area
+area_check_settings = CHECK_DIR=$(AREA_CHECK_DIR) SIGNOFF_TOP=$(AREA_LEVEL) SIGNOFF_TILE=$(REC_TILE) \
+	CHECK_CONSTRAINTS=$(eco_constraints)
+
+.PHONY: checks-area
+checks-area: $(call eco_stamp,source)
+	@$(call steps_begin,checks-area)
+	mkdir -p $(AREA_CHECK_DIR)/dpa_top
+	DESIGN=dpa_top CHECK_STAGE=place CHECK_DEF=$(area_final)/dpa_top.def TILE_VIEWS=$(rec_tile_views) \
+	  PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(AREA_CHECK_DIR)/dpa_top/floorplan.log \
+	  $(call step_failed,checks-area,floorplan)
+	grep -q '^check_floorplan: all checks passed' $(AREA_CHECK_DIR)/dpa_top/floorplan.log \
+	  $(call step_failed,checks-area,floorplan-verdict)
+	python3 scripts/area/same_floorplan.py $(eco_final)/dpa_top.def $(area_final)/dpa_top.def \
+	  | tee $(AREA_CHECK_DIR)/dpa_top/same_floorplan.log $(call step_failed,checks-area,same-floorplan)
+	$(MAKE) --no-print-directory check-scan-dpa_top LEVEL=dpa_top SCAN_NETLIST=$(area_final)/dpa_top.v \
+	  SCAN_TILE_NETLIST=$(rec_tile_final)/dpa_tile.v $(area_check_settings) $(call step_failed,checks-area,scan)
+	$(MAKE) --no-print-directory check-vt-dpa_tile VT_INPUT=$(rec_tile_final)/dpa_tile.def $(call step_failed,checks-area,vt-dpa_tile)
+	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(area_final)/dpa_top.def $(call step_failed,checks-area,vt-dpa_top)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=presetn_first FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	  $(area_check_settings) $(call step_failed,checks-area,four-state-presetn_first)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=clk_first FOUR_STATE_REPLACE="$(eco_rtl_replace)" \
+	  $(area_check_settings) $(call step_failed,checks-area,four-state-clk_first)
+	$(MAKE) --no-print-directory check-clock CLOCK_LEVEL=block $(area_check_settings) $(call step_failed,checks-area,clock)
+	$(MAKE) --no-print-directory check-flat-timing $(area_check_settings) $(call step_failed,checks-area,flat-timing)
+	@$(call steps_end,checks-area,checks-area)

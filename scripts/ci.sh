@@ -43,12 +43,12 @@ rm -f "$logs"/*.verdict
 steps="dry-run model docs configs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
 # make -n signoff prints the sign-off's commands and runs none, before anything is built
 step dry-run scripts/dry_run.sh signoff 120 '^signoff run signoff/dpa_tile-rec.toml' \
-  '^signoff run signoff/dpa_top-rec.toml' '^make -k checks-rec'
+  '^signoff run signoff/dpa_top-area.toml' '^make -k checks-area'
 (
   step model make -s model-check
   step docs make -s docs
   step configs bash -c 'for config in signoff/dpa_tile.toml signoff/dpa_top.toml signoff/dpa_top-eco.toml \
-    signoff/dpa_tile-rec.toml signoff/dpa_top-rec.toml; do signoff validate "$config" || exit 1; done'
+    signoff/dpa_tile-rec.toml signoff/dpa_top-rec.toml signoff/dpa_top-area.toml; do signoff validate "$config" || exit 1; done'
 ) &
 step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants &
 step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,coverage,mutants &
