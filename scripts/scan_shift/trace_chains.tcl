@@ -75,7 +75,8 @@ puts "trace: [dict size $scan_flops] scan flops, [llength $clock_gates] clock ga
   [llength $block_instances] hardened blocks, [llength $unscanned] other sequential cells"
 
 # Find the next chain element behind a net
-# The walk passes buffers, inverters and lockup latches, which repair and
+# The walk passes buffers, inverters (the clock inverters among them, which
+# setup repair also uses in pairs) and lockup latches, which repair and
 # stitching put on chain nets, and stops at scan inputs, block chain inputs and
 # output ports. Each result is {kind object inverted}.
 proc next_elements {net} {
@@ -110,7 +111,7 @@ proc next_elements {net} {
           set follow [list Q $inverted]
         } elseif {[regexp {^(BUF|HB)} $master_name]} {
           set follow [list Y $inverted]
-        } elseif {[regexp {^INV} $master_name]} {
+        } elseif {[regexp {^(INV|CKINV)} $master_name]} {
           set follow [list Y [expr {!$inverted}]]
         }
         if {$follow ne ""} {
