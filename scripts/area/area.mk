@@ -43,8 +43,10 @@ $(addprefix area-trial-,$(area_trial_numbers)): area-trial-%: | $(call eco_stamp
 	if [ -s $(AREA_TRIALS)/$*/dpa_top/clock_built/dpa_top.odb ]; then $(call area_hold_paths,$(AREA_TRIALS)/$*); \
 	  grep -q '^hold_paths: kind' $(AREA_TRIALS)/$*/hold_paths.log; fi
 
+# A trial that stops (the first does, at global routing) lets the others run,
+# and the target then fails.
 area-trials:
-	$(MAKE) -j $(AREA_TRIAL_JOBS) $(addprefix area-trial-,$(area_trial_numbers))
+	$(MAKE) -k -j $(AREA_TRIAL_JOBS) $(addprefix area-trial-,$(area_trial_numbers))
 
 # The record's tables from the trials, release 1.2's top and the new top
 # The load_slew trial takes those buffers off sample nets of release 1.2's

@@ -99,6 +99,8 @@ def count(stages, final_path, synth, lefs, eco_start=None):
     first = {}
     for stage in STAGES:
         path = Path(stages) / stage / "dpa_top.def"
+        if stage in ("route", "eco") and not path.exists() and Path(final_path).parent.name != "final":
+            continue  # a trial that stopped before its routed database
         for name in components(path):
             first.setdefault(name, stage)
     final = components(final_path)
