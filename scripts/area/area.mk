@@ -39,9 +39,10 @@ $(addprefix area-trial-,$(area_trial_numbers)): area-trial-%: | $(call eco_stamp
 	HOOKS=$(word 2,$(subst $(comma), ,$(area_trial_$*))) NETLIST=$(eco_synth)/dpa_top.v CONSTRAINTS=$(eco_constraints) \
 	TILE_VIEWS=$(rec_tile_views) PIN_DEF=$(eco_final)/dpa_top.def PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	THREADS=$(AREA_TRIAL_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" REPAIR_CORNERS='$(dpa_top_REPAIR_CORNERS)' \
-	scripts/area/trial.sh
+	scripts/area/trial.sh; status=$$?; \
 	if [ -s $(AREA_TRIALS)/$*/dpa_top/clock_built/dpa_top.odb ]; then $(call area_hold_paths,$(AREA_TRIALS)/$*); \
-	  grep -q '^hold_paths: kind' $(AREA_TRIALS)/$*/hold_paths.log; fi
+	  grep -q '^hold_paths: kind' $(AREA_TRIALS)/$*/hold_paths.log; fi; \
+	exit $$status
 
 # A trial that stops (the first does, at global routing) lets the others run,
 # and the target then fails.
