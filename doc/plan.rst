@@ -1120,3 +1120,32 @@ takes 60% of what the stage changes, as the tile's does.
 Over the whole block, eight tiles and the top, release 1.1 leaked
 8 x 0.380 + 2.354 = 5.40 mW at SS. That figure has no goal of its own; the
 release records give it beside the two levels' figures.
+
+Release 1.3's top
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds the top again from release 1.1's function (the ECO's
+synthesized netlist and constraints) on the frozen floorplan, with release
+1.2's recovered tile, and puts it through the leakage recovery above. Its
+layout may add buffers only where a limit of the specification, a pin's own
+Liberty limit or a timed path needs them (``runs/area-1.rst``):
+
+* No buffering for a slew target of the layout tool's own: every net is held
+  to 320 ps at the cells, the tile's inputs' 319.9 ps and the SRAMs' 227 ps,
+  and to the pins' capacitance limits.
+* Timing-driven global placement weights nets but keeps the netlist; the
+  repair after placement and the setup repair behind the tree buffer the
+  placed nets.
+* ``scan_en`` and ``test_mode`` are constant in every sign-off mode, so their
+  trees meet only the electrical limits. ``scan_en``'s 7,502 loads get a
+  planned tree of at most 64 loads a leaf and 16 leaves a middle buffer.
+* The scan chains are ordered by clock leaf once the tree stands, so that
+  shift paths cross the skew between branches only where a leaf's group
+  ends.
+
+Its goals (``signoff/dpa_top-area.toml``) take release 1.1's layout as the
+starting point. Placed cells: synthesis's 21,237 plus half of the 35,063 cells
+that release 1.1's layout added, at most 38,768. Cell area: 10% below release
+1.2's 7,247.9 um2, at most 6,500 um2. Power and leakage: no higher than
+release 1.2's, 152.388 mW and 1.6209 mW (run release-5-top). Every limit of
+the specification holds as in release 1.2, with the release bars.

@@ -72,3 +72,13 @@ signoff-10-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 signoff-10-top,signoff,0.046,0.000,0.007,0,0,7247.9
 release-5-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 release-5-top,signoff,0.046,0.000,0.007,0,0,7247.9
+area-trial-1,route,-,-,-,1,-,-
+area-trial-2,final,0.149,0.000,0.010,0,0,5386.2
+area-trial-3,final,0.158,0.000,0.007,0,0,5326.4
+area-trial-4,final,0.161,0.000,0.007,0,0,5297.4
+area-trial-5,final,0.158,0.000,0.009,0,0,5058.3
+area-trial-6,final,0.160,0.000,0.006,0,0,4973.6
+area-trial-7,final,0.099,0.000,0.008,0,0,5426.7
+area-trial-8,final,0.161,0.000,0.007,0,0,5297.4
+area-build-1,final,0.158,0.000,0.009,0,0,5058.3
+area-build-1-rec,recovery,0.059,0.000,0.012,0,0,5058.3

@@ -50,6 +50,25 @@ dpa_top,setup_slack_ns,0.150424
 dpa_top,synth_cells,21042
 dpa_top,timed_endpoints,54996
 dpa_top,wire_length_um,802814
+dpa_top-area,bench_bf16_macs_per_cycle,64
+dpa_top-area,bench_cycles,10037
+dpa_top-area,bench_fp8_macs_per_cycle,256
+dpa_top-area,bench_lanes_per_tile,4
+dpa_top-area,bf16_macs_per_cycle_at_4_lanes,64
+dpa_top-area,cell_area_um2,5058.3
+dpa_top-area,core_area_um2,49921
+dpa_top-area,die_area_um2,128228
+dpa_top-area,excepted_endpoints,17373
+dpa_top-area,exceptions,15
+dpa_top-area,fp8_macs_per_cycle_at_4_lanes,256
+dpa_top-area,hold_slack_ns,0.00701
+dpa_top-area,max_delays_ns,16.176
+dpa_top-area,period_ns,1.176
+dpa_top-area,power_mw,150.138
+dpa_top-area,setup_slack_ns,0.045475
+dpa_top-area,synth_cells,21237
+dpa_top-area,timed_endpoints,55013
+dpa_top-area,wire_length_um,716136
 dpa_top-eco,bench_bf16_macs_per_cycle,64
 dpa_top-eco,bench_cycles,10037
 dpa_top-eco,bench_fp8_macs_per_cycle,256
