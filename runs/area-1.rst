@@ -207,6 +207,33 @@ and release 1.2's tile. It held 39,710 cells after the clock stage already,
 and stopped at global routing after the repair, with one gcell edge over
 capacity. Trials 2 to 5 add the fixes above one at a time.
 
+How the trials were read
+------------------------
+
+A whole trial took about eight minutes on four threads, so each ran to its
+final database; each was read at placement and at global routing first, from
+its stage DEF and the route stage's log (setup at SS and hold at FF on the
+global routes, before the repair there; the routed figures are in the
+generated table):
+
+=====  ================  ========================  =====================  ===================
+Trial  Cells at place    Global routing            Setup SS, ps (global)  Hold FF, ps (global)
+=====  ================  ========================  =====================  ===================
+1      34,394            1 gcell edge over, after  -42.8                  -8.0
+                         its repair
+2      27,624            no overflow               -47.5                  -12.6
+3      24,335            no overflow               +50.7                  -8.5
+4      24,233            no overflow               +31.9                  -13.9
+5      24,233            no overflow               +0.5                   -6.0
+6      24,233            no overflow               +3.2                   -17.0
+7      24,233            no overflow               -57.9                  -17.1
+8      24,233            no overflow               +31.9                  -13.9
+=====  ================  ========================  =====================  ===================
+
+Trials 4 to 8 share their placement, since they differ from the clock stage
+on. The repair on the global routes closed the misses that they show, and
+every trial but the first ended with no overflow and no router violation.
+
 Release 1.3's top
 -----------------
 
