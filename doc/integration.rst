@@ -6,17 +6,25 @@ hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
-the block in the core. Its figures come from the build of release 1.2,
-commit 68e1831 (``runs/release-5.rst``), the leakage recovery of
-release 1.1's routed tile and top, unless a figure names another run. That
-build's databases, views and GDS equal those of the first build of release
-1.2 (``runs/release-4.rst``) byte for byte.
+the block in the core. Its figures come from the build of release 1.3,
+commit 65cb2d8 (``runs/release-6.rst``): release 1.2's recovered tile, and
+release 1.1's function built again as a new top on the same floorplan, then
+put through the same leakage recovery (``runs/area-1.rst``). A figure that
+names another run comes from that run.
 
-Release 1.2 changes only the threshold flavour of cells, so for you only the
-GDS, the Liberty views and the netlists (and the databases that hold them)
-differ from release 1.1's. The outline, pins, LEF abstracts, wires and
-parasitics, constraints and function are release 1.1's, and the SPEF files
-differ only in the cell names that they quote.
+What changes for you in release 1.3 is the top's implementation: its
+netlist, GDS, SPEF files and Liberty views, and the database that holds them.
+The top's standard cells are placed and routed anew, 29,918 of them where
+release 1.2 had 56,300. The outline, the pins (layer, shape and place of
+each), the LEF abstract (byte for byte release 1.2's), the tiles' and SRAMs'
+places, the power grid, the constraints and port budgets and the function
+are release 1.1's, and the tile's files are release 1.2's. The scan chains
+of the top's own logic were stitched anew: the same ports, with new members
+and order (section Scan).
+
+Release 1.2 changed only the threshold flavour of cells of release 1.1's
+layouts, so its GDS, Liberty views and netlists differed from release 1.1's
+and its outline, pins, wires, parasitics, constraints and function did not.
 
 Hand-off set
 ------------
@@ -142,46 +150,46 @@ from flat timing of both levels' netlists and parasitics, without derates:
    * - SS
      - Whole block
      - 59,731
-     - 401.7
-     - 442.8
-     - 490.6
-     - 88.9 (100)
+     - 399.6
+     - 438.9
+     - 480.5
+     - 80.9 (100)
    * - SS
-     - Worst tile, ``u_tile7``
+     - Worst tile, ``u_tile3``
      - 6,546
      - 412.4
-     - 441.6
-     - 465.0
-     - 52.7 (80)
+     - 441.8
+     - 465.2
+     - 52.8 (80)
    * - FF
      - Whole block
      - 59,731
-     - 238.7
-     - 274.3
-     - 289.5
-     - 50.7 (100)
+     - 237.6
+     - 272.6
+     - 290.5
+     - 52.8 (100)
    * - FF
-     - Worst tile, ``u_tile7``
+     - Worst tile, ``u_tile3``
      - 6,546
-     - 260.2
-     - 277.5
-     - 288.9
-     - 28.7 (80)
+     - 259.9
+     - 277.4
+     - 288.8
+     - 28.9 (80)
 
-Balance the core's tree against the block's mean insertion delay, 443 ps at
-SS and 274 ps at FF. The swapped flops of release 1.2 moved these figures by
-less than 1 ps (release 1.1: skew 88.6 ps at SS and 50.5 ps at FF). The port budgets count from that mean, so a core
+Balance the core's tree against the block's mean insertion delay, 439 ps at
+SS and 273 ps at FF (443 and 274 ps in release 1.2, whose skew was 88.9 ps at
+SS and 50.7 ps at FF). The port budgets count from that mean, so a core
 register that is clocked at the mean sees exactly the budgets of the next
-section. The worst register of the block is 491 ps from the pin at SS, within
+section. The worst register of the block is 481 ps from the pin at SS, within
 the limit of 600 ps.
 
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
-clock on those parasitics gives a larger skew, 91.5 ps at SS
-(``runs/release-5.rst``).
+clock on those parasitics gives a larger skew, 81.9 ps at SS
+(``runs/release-6.rst``).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
-registers see 85 to 91 ps of insertion at SS. In scan shift both clocks run at
+registers see 103 to 115 ps of insertion at SS. In scan shift both clocks run at
 100 MHz.
 
 Port timing
@@ -251,12 +259,13 @@ functional clock rates.
      - none, since each tile chain is on ``clk`` alone
    * - 32 and 33
      - The top's own logic
-     - 1,861 and 1,858 (1,858 each in release 1.0)
+     - 1,859 each (1,861 and 1,858 in releases 1.1 and 1.2, 1,858 each in
+       release 1.0)
      - one each (DLLx1_ASAP7_75t_R), where the chain passes from ``pclk``
        to ``clk`` registers
    * - 34 and 35
      - The top's own logic
-     - 1,858
+     - 1,859 and 1,858 (1,858 each)
      - none
 
 The chains hold 59,803 scan flops. The kit's scan flop has only an inverted
@@ -265,19 +274,23 @@ in shift cycles, inverted where the chain holds an odd number of flops. The
 project's scan check shifts every chain of the routed block
 (``runs/checks.rst``).
 
-Release 1.1 puts its three new flops (the ``presetn`` synchronizer and
-``requests_enabled``) on chain 32, after the request synchronizer. The chains
-were not rebalanced, since the scan check passes and the longest chain sets
-the shift time three cycles later, 0.2% of it.
+Release 1.1 put its three new flops (the ``presetn`` synchronizer and
+``requests_enabled``) on chain 32, after the request synchronizer. Release
+1.3 stitches the top's four chains anew on its own placement, in equal shares
+west to east, and orders each chain by the clock leaf that its flops hang on
+once the tree is built, which keeps most shift paths on one leaf. Members and
+order of chains 32 to 35 therefore differ from release 1.2's; take them from
+the netlist. The tile chains are unchanged.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. At SS with the testbench's
-workload the block draws 152.39 mW, the eight tiles included (159.6 mW in
-release 1.1). Its leakage at SS is 2.69 mW (5.40 mW in release 1.1):
-0.134 mW in each tile, 0.203 mW in the top's own cells and 1.418 mW
-in the SRAMs, whose figure is the kit views'. Leakage at the typical corner is
+workload the block draws 150.14 mW, the eight tiles included (152.39 mW in
+release 1.2, 159.6 mW in release 1.1). Its leakage at SS is 2.59 mW (2.69 mW
+in release 1.2, 5.40 mW in release 1.1): 0.134 mW in each tile, 0.103 mW in
+the top's own cells and 1.418 mW in the SRAMs, whose figure is the kit
+views'. Leakage at the typical corner is
 several times lower (``runs/power-1.rst``).
 
 The LEF's supply pins are the grid's M9 straps, 1.9 um wide and 6 um apart
@@ -308,11 +321,12 @@ What the figures rest on
   1,334 and 36 of the tile's 99 in each run. The windows that no draw took
   were not checked.
 * The IR figures hold for the bump and pad model above.
-* Release 1.2 keeps 30 ps of setup at SS at each level and in flat timing
-  through guard bands of 35 to 58 ps in the flow's timer, derived from release
-  1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery). Sign-off
-  reads 42.1 ps in the tile and 46.2 ps in the top, and the project's flat
-  check 41.0 ps (``runs/release-5.rst``).
+* The leakage recovery keeps 30 ps of setup at SS at each level and in flat
+  timing through guard bands of 35 to 58 ps in the flow's timer, derived from
+  release 1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery)
+  and used unchanged on release 1.3's top. Sign-off reads 42.1 ps in the tile
+  and 45.5 ps in the top, and the project's flat check 41.0 ps
+  (``runs/release-6.rst``).
 * The SRAMs have no layout in the kit, so the GDS holds empty cells for them
   and no rule was checked inside them.
 

@@ -82,3 +82,7 @@ area-trial-7,final,0.099,0.000,0.008,0,0,5426.7
 area-trial-8,final,0.161,0.000,0.007,0,0,5297.4
 area-build-1,final,0.158,0.000,0.009,0,0,5058.3
 area-build-1-rec,recovery,0.059,0.000,0.012,0,0,5058.3
+signoff-11-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+signoff-11-top,signoff,0.045,0.000,0.007,0,0,5058.3
+release-6-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+release-6-top,signoff,0.045,0.000,0.007,0,0,5058.3
