@@ -208,8 +208,9 @@ in the plan, *ALMADA-DPA interface* and the ECO.
        a stale high, and the undefined request was carried out.
      - Serious
      - The path from ``presetn`` into its clk synchronizer is bounded to one
-       clk period, and the interface asks for ``presetn`` low at least one
-       clk cycle before ``rst_n`` is released.
+       clk period, and the interface asks for ``presetn`` low at least two
+       clk cycles before ``rst_n`` is released (plan, section Clocks, resets
+       and modes).
      - sign-off timing of the ECO (the bound is a constraint of the patched
        copy); four-state check with ``rst_n`` released first
    * - DR-22

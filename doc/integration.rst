@@ -217,7 +217,7 @@ active low. Each passes a two-stage synchronizer inside the block, so it may
 be asserted and released without regard to its clock, but its clock must
 run while it is low. At power-up, assert both resets together and hold each
 low for at least four cycles of its own clock, with ``presetn`` low at least
-one ``clk`` cycle before ``rst_n`` is released. The two may then be released
+two ``clk`` cycles before ``rst_n`` is released. The two may then be released
 in either order and at any spacing, for example by a reset controller that
 releases each domain on its own clock.
 The clk domain waits for ``presetn`` to be released before it carries out an
@@ -321,6 +321,8 @@ What the figures rest on
   1,334 and 36 of the tile's 99 in each run. The windows that no draw took
   were not checked.
 * The IR figures hold for the bump and pad model above.
+* No crosstalk delay or noise analysis was run, and the top is routed with
+  the router's crosstalk repair off.
 * The leakage recovery keeps 30 ps of setup at SS at each level and in flat
   timing through guard bands of 35 to 58 ps in the flow's timer, derived from
   release 1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery)

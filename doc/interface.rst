@@ -42,7 +42,7 @@ synchronized reset is low until the edge at which it is high again. Hold a
 reset low for at least four cycles of its clock.
 
 At power-up, assert both resets together and hold each low for at least four
-cycles of its own clock. ``presetn`` must be low at least one ``clk`` cycle
+cycles of its own clock. ``presetn`` must be low at least two ``clk`` cycles
 before ``rst_n`` is released. The resets may then be released in either
 order and at any spacing. After power-up either reset may be asserted alone
 at any time.
@@ -83,13 +83,18 @@ A reset of the clk domain alone has these effects:
 A reset of the pclk domain alone has these effects:
 
 * ``apb_pready`` is low until the reset ends, so no APB transfer completes.
+  Reset the APB requester with ``presetn``, so no transfer is held through
+  the reset.
 * An APB access whose request had already been passed to the clk domain is
   either carried out completely or not at all. No other register changes.
 * The clk domain keeps running, so passes, fills and results go on.
 
 The first transfer in the cycle after a reset ends is accepted normally. For
 the clk domain this is the first cycle in which the ready output is high
-again.
+again. An APB transfer may start in any cycle after ``presetn`` rises, and
+``apb_pready`` stays low until the pclk domain has left reset.
+
+``pclk`` may stop while no APB transfer is in progress.
 
 Fill port
 ---------
@@ -216,7 +221,9 @@ The pass whose command has the release bit set for a buffer clears its flag:
   cycle, so an A buffer can be refilled without a gap while the other one is
   read. Send a data beat first after the release and the scale beats after
   it: scale beats first delay the end of the refill by two cycles, which
-  costs the next pass eight cycles.
+  delays the pass that reads the refilled buffer by eight cycles, unless the
+  pass before it was already delayed as much. If every refill sends its scale
+  beats first, passes take 264 and 256 cycles in turn.
 * A B buffer is released 12 cycles after the pass's last read of it, once
   every lane has taken the scales of the last block. A scale beat for the
   next content therefore never changes a scale that the finishing pass still
@@ -298,8 +305,10 @@ order.
      - Write zero. Ignored.
 
 An FP8 pass covers K = 512 and takes 256 cycles. A BF16 pass covers K = 256
-and takes 512 cycles. Passes run back to back when their buffers are full and
-the result port keeps up.
+and takes 512 cycles. A command that finds the engine idle and both of its
+buffers full offers its first result at most 291 ``clk`` cycles after the edge
+that takes it in FP8, and at most 547 in BF16. Passes run back to back when
+their buffers are full and the result port keeps up.
 
 When a pass starts, it reads the counter of its stream, seeds every lane from
 it, and writes the counter plus one back (modulo 2^64). The read and the
@@ -341,7 +350,8 @@ hold ``res_ready`` low for any time. The block then finishes the next pass up
 to its last rotation and holds it there until every result of the previous
 pass has been taken, so no result is ever overwritten or dropped. The last
 rotation of a pass starts only when the previous pass has no result left to
-send, and waits in whole rotations otherwise.
+send, and waits in whole rotations otherwise, so its results come a whole
+number of rotations later than they would without the wait.
 
 APB port
 --------
@@ -390,7 +400,9 @@ every register is 32 bits wide at a word address.
      - Error response, valid with ``apb_pready``.
 
 Every access is passed to the clk domain by a four-phase request and
-acknowledge handshake, so it takes several cycles of both clocks. An access
+acknowledge handshake, so it takes several cycles of both clocks. At the rated
+clocks an access takes at most 8 ``pclk`` cycles (40 ns) from its setup phase
+to the end of its access phase, the wait for the seed SRAM included. An access
 ends with ``apb_pslverr`` high, and changes nothing, when it writes with
 ``apb_pstrb`` other than 4'b1111, writes a read-only register, writes a
 pattern in use, or addresses no register.
@@ -409,17 +421,22 @@ Register map
      - ``STATUS``
      - read
      - Bits 3:0: full flags of A0, A1, B0, B1. Bits 7:4: patterns 0 to 3 in
-       use. Bits 10:8: commands waiting in the queue. Bit 11: a pass is
-       running. Bit 12: results are waiting to be sent. Other bits zero.
+       use. Bits 10:8: commands taken whose pass has not started. A command
+       leaves this count at its pass's first A read. Bit 11: a pass is
+       reading its buffers, from its first to its last A read, including a
+       pass held at its last rotation. Bit 12: results are waiting to be
+       sent, so a finished pass whose results still wait shows here and not
+       in bit 11. Other bits zero.
    * - 0x004
      - ``SEED_SELECT``
      - read, write
      - Bits 6:0: the seed stream that ``SEED_LOW`` and ``SEED_HIGH`` reach.
-       Reset value 0.
+       Bits 31:7 read as zero and are ignored on write. Reset value 0.
    * - 0x008
      - ``SEED_LOW``
      - read, write
-     - Write: stages the low word of a counter. Read: returns bits 31:0 of
+     - Write: stages the low word of a counter, which stays staged until the
+       next write of ``SEED_LOW`` or a clk reset. Read: returns bits 31:0 of
        the selected counter, and keeps its bits 63:32 for ``SEED_HIGH``.
    * - 0x00C
      - ``SEED_HIGH``

@@ -506,9 +506,12 @@ release 1.0's routed top (*ALMADA-DPA integration notes*, section Resets).
 The interlock rests on two orderings. At power-up, ``requests_enabled`` takes
 the synchronized ``presetn`` at the second clk edge after ``rst_n``'s release
 reaches its synchronizer, so ``presetn``'s low must have reached its clk
-synchronizer one clk cycle before. Both pins are bounded to one clk period
-into that domain, and the interface asks for ``presetn`` low at least one
-``clk`` cycle before ``rst_n`` is released (DR-21). At the release of
+synchronizer one clk cycle before. The constraints bound each pin's path to
+its synchronizer to at most one clk period, and ``rst_n``'s path has no
+minimum, so a lead of one cycle at the pins may be none at the synchronizers.
+``presetn`` must therefore be low at least two ``clk`` cycles before
+``rst_n`` is released, which keeps the one cycle that the interlock needs
+(DR-21). At the release of
 ``presetn``, the pclk domain has cleared ``request`` at its third edge in
 reset, at least one ``pclk`` cycle before the pin rises, and the clk side
 sees the rise two clk edges later and uses it through a register one edge
