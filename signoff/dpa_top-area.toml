@@ -1,7 +1,7 @@
 # dpa_top sign-off configuration, release 1.3: release 1.1's function built
 # again on the same floorplan with planned buffering, after leakage recovery,
 # with release 1.2's recovered tile
-include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top-eco.common.toml"]
+include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top.bumps.toml", "signoff/dpa_top-eco.common.toml"]
 design = "eco/dpa_top.json"
 patience = 4
 

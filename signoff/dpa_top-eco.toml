@@ -1,5 +1,5 @@
 # dpa_top sign-off configuration, release 1.1: release 1.0's top with the reset interlock ECO
-include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top.tile.toml", "signoff/dpa_top-eco.common.toml", "signoff/dpa_top-eco.frozen.toml"]
+include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top.bumps.toml", "signoff/dpa_top.tile.toml", "signoff/dpa_top-eco.common.toml", "signoff/dpa_top-eco.frozen.toml"]
 design = "eco/dpa_top.json"
 patience = 4
 

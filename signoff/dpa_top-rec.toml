@@ -1,5 +1,5 @@
 # dpa_top sign-off configuration, release 1.2: release 1.1's top after leakage recovery, with the recovered tile
-include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top-eco.common.toml"]
+include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top.bumps.toml", "signoff/dpa_top-eco.common.toml"]
 design = "eco/dpa_top.json"
 patience = 4
 

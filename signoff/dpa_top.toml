@@ -1,5 +1,5 @@
 # dpa_top sign-off configuration
-include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top.tile.toml"]
+include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.common.toml", "signoff/dpa_top.bumps.toml", "signoff/dpa_top.tile.toml"]
 design = "design.json"
 patience = 4
 
