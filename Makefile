@@ -61,7 +61,7 @@ rtl_closure = $(shell files="$(RTL_DIR)/$(1).v"; todo="$$files"; \
 dpa_tile_CLOCKS := clk
 dpa_top_CLOCKS := clk pclk
 
-.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff signoff-1.1 signoff-1.2 views views-1.1 views-1.2 \
+.PHONY: all synth synth-all lint $(addprefix lint-,$(LEVELS)) sim sim-eco sim4 sim-tile equiv signoff signoff-1.1 signoff-1.2 signoff-1.3 views views-1.1 views-1.2 views-1.3 \
 	ci model-check docs
 all: synth-all
 
@@ -125,11 +125,12 @@ include $(wildcard flow/layout.mk)
 include flow/dpa_top-eco/config.mk
 include flow/recovery/config.mk
 include flow/dpa_top-area/config.mk
+include flow/dpa_top-fix/config.mk
 include scripts/area/area.mk
 include scripts/checks.mk
 include scripts/power/power.mk
 
-# Sign-off of release 1.3, every level in order
+# Sign-off of release 1.4, every level in order
 # Both layouts, release 1.0's top, the functional ECO on it, the leakage
 # recovery of release 1.1's tile and the new top are rebuilt from this
 # checkout first. Both configurations and the project's checks of the new top
@@ -137,12 +138,20 @@ include scripts/power/power.mk
 # SIGNOFF_FLAGS passes options to every run, such as --release or --record.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: tile-views eco-views rec-tile-views area-views
+signoff: tile-views eco-views rec-tile-views fix-views
 	@$(call steps_begin,signoff)
 	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_tile-rec)
-	signoff run signoff/dpa_top-area.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_top-area)
-	$(MAKE) -k checks-area $(call step_failed,signoff,checks-area)
+	signoff run signoff/dpa_top-fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff,dpa_top-fix)
+	$(MAKE) -k checks-fix $(call step_failed,signoff,checks-fix)
 	@$(call steps_end,signoff,signoff)
+
+# Sign-off of release 1.3, the top built again on release 1.2's recovered tile
+signoff-1.3: tile-views eco-views rec-tile-views area-views
+	@$(call steps_begin,signoff-1.3)
+	signoff run signoff/dpa_tile-rec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.3,dpa_tile-rec)
+	signoff run signoff/dpa_top-area.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(call step_failed,signoff-1.3,dpa_top-area)
+	$(MAKE) -k checks-area $(call step_failed,signoff-1.3,checks-area)
+	@$(call steps_end,signoff-1.3,signoff-1.3)
 
 # Sign-off of release 1.2, the leakage recovery of release 1.1's tile and top
 signoff-1.2: tile-views top-views eco-views rec-tile-views rec-top-views
@@ -178,22 +187,30 @@ ci:
 	scripts/ci.sh
 
 # Hand-off set of both levels, with stand-alone constraints and the block's clock report
-# The tile is release 1.2's recovered tile and the top release 1.3's.
+# The tile is release 1.2's recovered tile and the top release 1.4's.
 HANDOFF_DIR := $(BUILD)/handoff
 handoff_KEY := $(call content_key,scripts/handoff.sh scripts/compare_sdc.sh scripts/clock_report.sh \
-	scripts/clock_report.tcl,$(rec_tile_views_KEY) $(area_views_KEY) $(clock_limits))
+	scripts/clock_report.tcl,$(rec_tile_views_KEY) $(fix_views_KEY) $(clock_limits))
 handoff_stamp := $(HANDOFF_DIR)/done-$(handoff_KEY)
 
-$(handoff_stamp): | $(call rec_stamp,$(REC_TILE),views,tile) $(area_views_stamp)
+$(handoff_stamp): | $(call rec_stamp,$(REC_TILE),views,tile) $(fix_views_stamp)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	BUILD=$(BUILD) OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	TILE_VIEWS=$(rec_tile_views) TILE_FINAL=$(rec_tile_final) TILE_STAGE=../$(REC_TILE)/final \
-	TOP_VIEWS=$(area_views) TOP_FINAL=$(area_final) TOP_STAGE=../$(AREA_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
+	TOP_VIEWS=$(fix_views) TOP_FINAL=$(fix_final) TOP_STAGE=../$(FIX_LEVEL)/final TOP_CONSTRAINTS=$(fix_constraints) \
 	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
 	touch $@
 
 views: $(handoff_stamp)
 	@echo "hand-off set is current in $(HANDOFF_DIR)"
+
+# The hand-off set of release 1.3, the top built again on release 1.2's recovered tile
+views-1.3: | $(call rec_stamp,$(REC_TILE),views,tile) $(area_views_stamp)
+	rm -rf $(HANDOFF_DIR)-1.3 && mkdir -p $(HANDOFF_DIR)-1.3
+	BUILD=$(BUILD) OUT=$(HANDOFF_DIR)-1.3 PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	TILE_VIEWS=$(rec_tile_views) TILE_FINAL=$(rec_tile_final) TILE_STAGE=../$(REC_TILE)/final \
+	TOP_VIEWS=$(area_views) TOP_FINAL=$(area_final) TOP_STAGE=../$(AREA_LEVEL)/final TOP_CONSTRAINTS=$(eco_constraints) \
+	THREADS=$(CHECK_THREADS) JOBS=4 $(clock_limits) scripts/handoff.sh
 
 # The hand-off set of release 1.2, the leakage recovery of release 1.1's tile and top
 views-1.2: | $(call rec_stamp,$(REC_TILE),views,tile) $(call rec_stamp,$(REC_TOP),views,top)

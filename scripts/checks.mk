@@ -146,6 +146,51 @@ check-flat-timing:
 	OUT=$(CHECK_DIR)/dpa_top/flat_timing PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) \
 	LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flat_timing/flat_timing.sh
 
+# Settling time of scan_en, from the port to its latest load in the flat block
+# SETTLE_TOP_NETLIST, SETTLE_TOP_SPEF, SETTLE_TILE_NETLIST and SETTLE_TILE_SPEF
+# replace the sign-off runs' files, for a layout that sign-off has not read yet.
+# CORNER in a parasitics name stands for the corner.
+SETTLE_CORNERS ?= SS FF
+SETTLE_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v
+SETTLE_TOP_SPEF ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/CORNER.spef
+SETTLE_TILE_NETLIST ?= $(SIGNOFF_OUT)/$(SIGNOFF_TILE)/layout/final.v
+SETTLE_TILE_SPEF ?= $(SIGNOFF_OUT)/$(SIGNOFF_TILE)/parasitics/CORNER.spef
+
+.PHONY: check-scan-en
+check-scan-en:
+	TOP=dpa_top BLOCK=dpa_tile SDC=$(CHECK_CONSTRAINTS)/dpa_top.shift.sdc \
+	TOP_NETLIST=$(SETTLE_TOP_NETLIST) TOP_SPEF_PATTERN=$(SETTLE_TOP_SPEF) \
+	BLOCK_NETLIST=$(SETTLE_TILE_NETLIST) BLOCK_SPEF_PATTERN=$(SETTLE_TILE_SPEF) \
+	SETTLE_CORNERS="$(SETTLE_CORNERS)" OUT=$(CHECK_DIR)/dpa_top/scan_en PLATFORM_DIR=$(CHECK_PLATFORM) \
+	THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" scripts/scan_shift/scan_en_settle.sh
+
+# Paths between clk and pclk in shift, listed by the kind of their ends
+# Flat timing judges them among all paths; this lists them for the run record.
+.PHONY: check-shift-crossings
+check-shift-crossings:
+	mkdir -p $(CHECK_DIR)/dpa_top/shift_crossings
+	for corner in SS FF; do \
+	  $(flat_environment) CORNER=$$corner TOP_SPEF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/$$corner.spef \
+	  BLOCK_SPEF=$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/parasitics/$$corner.spef OUT=$(CHECK_DIR)/dpa_top/shift_crossings \
+	  SDC=$(CHECK_CONSTRAINTS)/dpa_top.shift.sdc PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) \
+	  $(LAYOUT_RUN) scripts/scan_shift/shift_crossings.tcl > $(CHECK_DIR)/dpa_top/shift_crossings_$$corner.log 2>&1; \
+	  grep '^shift_crossings:' $(CHECK_DIR)/dpa_top/shift_crossings_$$corner.log; \
+	  grep -q "^shift_crossings: PASS at $$corner" $(CHECK_DIR)/dpa_top/shift_crossings_$$corner.log || exit 1; \
+	done
+
+# Ends of the paths from pclk flops into clk, which shift leaves untimed
+# The capture constraints time the same paths. Every end must be a pin that
+# shift does not use while scan_en is high.
+.PHONY: check-shift-exception
+check-shift-exception:
+	mkdir -p $(CHECK_DIR)/dpa_top
+	$(flat_environment) CORNER=SS TOP_SPEF=$(subst CORNER,SS,$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/CORNER.spef) \
+	BLOCK_SPEF=$(subst CORNER,SS,$(SIGNOFF_OUT)/$(SIGNOFF_TILE)/parasitics/CORNER.spef) \
+	SDC=$(CHECK_CONSTRAINTS)/dpa_top.capture.sdc PLATFORM_DIR=$(CHECK_PLATFORM) THREADS=$(CHECK_THREADS) \
+	$(LAYOUT_RUN) scripts/scan_shift/shift_exception.tcl 2>&1 | tee $(CHECK_DIR)/dpa_top/shift_exception.log \
+	  | grep --line-buffered '^\(load\|shift_exception\):'
+	grep -q '^shift_exception: PASS' $(CHECK_DIR)/dpa_top/shift_exception.log
+
 # The same checks on release 1.1's top, the functional ECO on release 1.0's
 # Scan, SLVT share, clock and flat timing read the ECO's database and its
 # sign-off run, and the four-state check runs the patched RTL in both orders.
@@ -231,3 +276,38 @@ checks-area: $(call eco_stamp,source)
 	$(MAKE) --no-print-directory check-clock CLOCK_LEVEL=block $(area_check_settings) $(call step_failed,checks-area,clock)
 	$(MAKE) --no-print-directory check-flat-timing $(area_check_settings) $(call step_failed,checks-area,flat-timing)
 	@$(call steps_end,checks-area,checks-area)
+
+# Checks of release 1.4's top, beside its sign-off
+# The same checks as release 1.3's, on the new top and its patched RTL, and
+# two of the shift mode: the ends of the paths that it leaves untimed, and
+# the settling time of scan_en, which every mode holds constant.
+FIX_CHECK_DIR := $(BUILD)/checks-fix
+fix_rtl_replace = $(foreach file,$(call rtl_closure,dpa_top),$(file)=$(fix_source)/$(file))
+fix_check_settings = CHECK_DIR=$(FIX_CHECK_DIR) SIGNOFF_TOP=$(FIX_LEVEL) SIGNOFF_TILE=$(REC_TILE) \
+	CHECK_CONSTRAINTS=$(fix_constraints)
+
+.PHONY: checks-fix
+checks-fix: $(fix_source_stamp)
+	@$(call steps_begin,checks-fix)
+	mkdir -p $(FIX_CHECK_DIR)/dpa_top
+	DESIGN=dpa_top CHECK_STAGE=place CHECK_DEF=$(fix_final)/dpa_top.def TILE_VIEWS=$(rec_tile_views) \
+	  PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(FIX_CHECK_DIR)/dpa_top/floorplan.log \
+	  $(call step_failed,checks-fix,floorplan)
+	grep -q '^check_floorplan: all checks passed' $(FIX_CHECK_DIR)/dpa_top/floorplan.log \
+	  $(call step_failed,checks-fix,floorplan-verdict)
+	python3 scripts/area/same_floorplan.py $(eco_final)/dpa_top.def $(fix_final)/dpa_top.def \
+	  | tee $(FIX_CHECK_DIR)/dpa_top/same_floorplan.log $(call step_failed,checks-fix,same-floorplan)
+	$(MAKE) --no-print-directory check-scan-dpa_top LEVEL=dpa_top SCAN_NETLIST=$(fix_final)/dpa_top.v \
+	  SCAN_TILE_NETLIST=$(rec_tile_final)/dpa_tile.v $(fix_check_settings) $(call step_failed,checks-fix,scan)
+	$(MAKE) --no-print-directory check-vt-dpa_tile VT_INPUT=$(rec_tile_final)/dpa_tile.def $(call step_failed,checks-fix,vt-dpa_tile)
+	$(MAKE) --no-print-directory check-vt-dpa_top VT_INPUT=$(fix_final)/dpa_top.def $(call step_failed,checks-fix,vt-dpa_top)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=presetn_first FOUR_STATE_REPLACE="$(fix_rtl_replace)" \
+	  $(fix_check_settings) $(call step_failed,checks-fix,four-state-presetn_first)
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_ORDER=clk_first FOUR_STATE_REPLACE="$(fix_rtl_replace)" \
+	  $(fix_check_settings) $(call step_failed,checks-fix,four-state-clk_first)
+	$(MAKE) --no-print-directory check-clock CLOCK_LEVEL=block $(fix_check_settings) $(call step_failed,checks-fix,clock)
+	$(MAKE) --no-print-directory check-flat-timing $(fix_check_settings) $(call step_failed,checks-fix,flat-timing)
+	$(MAKE) --no-print-directory check-shift-exception $(fix_check_settings) $(call step_failed,checks-fix,shift-exception)
+	$(MAKE) --no-print-directory check-scan-en $(fix_check_settings) $(call step_failed,checks-fix,scan-en)
+	@$(call steps_end,checks-fix,checks-fix)

@@ -35,26 +35,31 @@ step() {
 
 # Run the independent groups side by side
 # The two function checks each build the bench and draw mutants, the ECO's
-# check runs the bench on the patched copy of the sources, and the layout
+# and release 1.4's checks run the bench on their patched copies of the
+# sources, and the layout
 # group synthesizes, places and proves the tile, then checks the top's
 # constraints and its floorplan on the placed tile's abstract. They share no
 # build folder.
 rm -f "$logs"/*.verdict
-steps="dry-run model docs configs tile-function top-function eco-source eco-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
+steps="dry-run model docs configs tile-function top-function eco-source eco-function fix-source fix-function tile-layout tile-equivalence top-synthesis top-early top-floorplan"
 # make -n signoff prints the sign-off's commands and runs none, before anything is built
 step dry-run scripts/dry_run.sh signoff 120 '^signoff run signoff/dpa_tile-rec.toml' \
-  '^signoff run signoff/dpa_top-area.toml' '^make -k checks-area'
+  '^signoff run signoff/dpa_top-fix.toml' '^make -k checks-fix'
 (
   step model make -s model-check
   step docs make -s docs
   step configs bash -c 'for config in signoff/dpa_tile.toml signoff/dpa_top.toml signoff/dpa_top-eco.toml \
-    signoff/dpa_tile-rec.toml signoff/dpa_top-rec.toml signoff/dpa_top-area.toml; do signoff validate "$config" || exit 1; done'
+    signoff/dpa_tile-rec.toml signoff/dpa_top-rec.toml signoff/dpa_top-area.toml signoff/dpa_top-fix.toml; do signoff validate "$config" || exit 1; done'
 ) &
 step tile-function signoff_step tile-function signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants &
 step top-function signoff_step top-function signoff/dpa_top.toml --only lock,design,bench,coverage,mutants &
 (
   step eco-source make eco-source
   step eco-function signoff_step eco-function signoff/dpa_top-eco.toml --only lock,design,bench
+) &
+(
+  step fix-source make fix-source
+  step fix-function signoff_step fix-function signoff/dpa_top-fix.toml --only lock,design,bench
 ) &
 (
   step tile-layout make layout-ci THREADS="$threads"

@@ -1,8 +1,10 @@
 # Design loading for timing checks
 
 # One level comes from its database (DATABASE, with SPEF or placement
-# estimates). The whole block comes flat from both levels' netlists, with the
-# block's parasitics read into every copy of it by instance path.
+# estimates). The top can also come from its netlist with the block's
+# abstract views (BLOCK_VIEWS). The whole block comes flat from both levels'
+# netlists, with the block's parasitics read into every copy of it by
+# instance path.
 set_thread_count $::env(THREADS)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
@@ -30,6 +32,19 @@ if {[info exists ::env(DATABASE)]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
   }
+} elseif {[info exists ::env(BLOCK_VIEWS)]} {
+
+  # Read the SRAM views and the block's abstract, and link the top alone
+  foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+  read_lef $::env(BLOCK_VIEWS)/$::env(BLOCK).lef
+  read_liberty $::env(BLOCK_VIEWS)/$::env(BLOCK)_$corner.lib
+  read_verilog $::env(TOP_NETLIST)
+  link_design $::env(TOP)
+  read_spef $::env(TOP_SPEF)
+  set parasitics "extracted, from $::env(TOP_SPEF), with $::env(BLOCK) from its $corner abstract"
 } else {
 
   # Read the SRAM views and both netlists, and link the top with its hierarchy
