@@ -52,3 +52,100 @@ LEAKAGE_BEFORE ?= $(RECOVERY_BEFORE)/dpa_top-eco
 .PHONY: leakage-goal
 leakage-goal:
 	python3 scripts/power/leakage_goal.py --run $(LEAKAGE_BEFORE)
+
+# Static drop of the top over the registrations of its bump grids
+# Each rail's grid moves over one pitch cell, at IR_SWEEP_STEP_UM and then at
+# IR_SWEEP_FINE_UM within IR_SWEEP_SPAN_UM of its worst. IR_SWEEP_RUN is a
+# sign-off run of the same layout, whose power table and ir check the sweep
+# takes, and the tile's own run gives the power of each tile. The layout is
+# not a prerequisite, so that the sweep never starts a layout build, and
+# make ir-sweep starts afresh.
+IR_SWEEP_DIR ?= $(BUILD)/ir-sweep
+IR_SWEEP_DEF ?= $(BUILD)/dpa_top-fix/final/dpa_top.def
+IR_SWEEP_RUN ?= $(BUILD)/signoff/dpa_top-fix
+IR_SWEEP_TILE_RUN ?= $(BUILD)/signoff/dpa_tile-rec
+IR_SWEEP_LIMITS ?= signoff/dpa_top.limits.toml
+IR_SWEEP_BUMPS ?= signoff/dpa_top-fix.bumps.toml
+IR_SWEEP_JOBS ?= 6
+IR_SWEEP_STEP_UM ?= 12
+IR_SWEEP_FINE_UM ?= 3
+IR_SWEEP_SPAN_UM ?= 6
+IR_SWEEP_LIMIT_PCT ?= 2
+IR_SWEEP_SUPPLY_V ?= 0.63
+# The sign-off command feeds each point over a square as wide as an M9 strap.
+IR_SWEEP_SOURCE_UM ?= 1.9
+IR_SWEEP_TIMEOUT_S ?= 3600
+# The sweep runs in OpenROAD, whose drop equals the sign-off command's within
+# 0.01 mV. The layout tool loads the tiles differently, read up to 1.75 mV
+# apart from sign-off and ranked the registrations otherwise (runs/ir-1.rst);
+# the script holds OpenROAD commands only, so IR_SWEEP_RUNNER='$(LAYOUT_RUN)'
+# still runs it there.
+IR_SWEEP_RUNNER ?= openroad -no_init -no_splash -threads 1 -exit
+ir_sweep_parts := $(shell seq 0 $$(( $(IR_SWEEP_JOBS) - 1 )))
+ir_sweep_script := python3 scripts/power/ir_sweep.py
+
+# Each instance's power from the sign-off run, the tiles' from their own run
+$(IR_SWEEP_DIR)/power.tsv: scripts/power/ir_sweep.py
+	@test -s $(IR_SWEEP_RUN)/power/instances.tsv || { echo "ir-sweep: no power table in $(IR_SWEEP_RUN)"; exit 1; }
+	mkdir -p $(dir $@)
+	$(ir_sweep_script) power --run $(IR_SWEEP_RUN) --def $(IR_SWEEP_DEF) --limits $(IR_SWEEP_LIMITS) \
+	  --block dpa_tile $(IR_SWEEP_TILE_RUN) --out $@
+
+# Feed points of every registration, dealt out to the parts
+$(IR_SWEEP_DIR)/coarse/jobs.tsv: flow/dpa_top/bump_points.py scripts/power/ir_sweep.py
+	@test -s $(IR_SWEEP_DEF) || { echo "ir-sweep: no layout $(IR_SWEEP_DEF)"; exit 1; }
+	rm -rf $(dir $@)
+	$(ir_sweep_script) plan --def $(IR_SWEEP_DEF) --out $(dir $@) --parts $(IR_SWEEP_JOBS) \
+	  --step $(IR_SWEEP_STEP_UM) --size $(IR_SWEEP_SOURCE_UM) --supply $(IR_SWEEP_SUPPLY_V)
+$(IR_SWEEP_DIR)/fine/jobs.tsv: $(IR_SWEEP_DIR)/coarse.tsv
+	rm -rf $(dir $@)
+	$(ir_sweep_script) plan --def $(IR_SWEEP_DEF) --out $(dir $@) --parts $(IR_SWEEP_JOBS) \
+	  --step $(IR_SWEEP_FINE_UM) --size $(IR_SWEEP_SOURCE_UM) --supply $(IR_SWEEP_SUPPLY_V) \
+	  --around $< --span $(IR_SWEEP_SPAN_UM) --skip $<
+
+# One layout session for each part, on one thread
+# A session writes its part's table only when every registration has run.
+define ir_sweep_part
+	@echo "ir-sweep: $(1) part $(2)"
+	@LAYOUT_THREADS=1 SUPPLY_V=$(IR_SWEEP_SUPPLY_V) LEFS='$(rec_top_lefs)' \
+	DEF=$(IR_SWEEP_DEF) POWER=$(IR_SWEEP_DIR)/power.tsv JOBS=$(IR_SWEEP_DIR)/$(1)/part_$(2).jobs \
+	RESULT=$(IR_SWEEP_DIR)/$(1)/part_$(2).tsv \
+	timeout $(IR_SWEEP_TIMEOUT_S) $(IR_SWEEP_RUNNER) scripts/power/ir_sweep.tcl \
+	  > $(IR_SWEEP_DIR)/$(1)/part_$(2).log 2>&1 || { tail -n 5 $(IR_SWEEP_DIR)/$(1)/part_$(2).log; exit 1; }
+	grep -q '^ir-sweep: part_$(2) done' $(IR_SWEEP_DIR)/$(1)/part_$(2).log
+endef
+ir_sweep_inputs := $(IR_SWEEP_DIR)/power.tsv scripts/power/ir_sweep.tcl
+$(foreach part,$(ir_sweep_parts),$(IR_SWEEP_DIR)/coarse/part_$(part).tsv): $(IR_SWEEP_DIR)/coarse/part_%.tsv: \
+  $(IR_SWEEP_DIR)/coarse/jobs.tsv $(ir_sweep_inputs)
+	$(call ir_sweep_part,coarse,$*)
+$(foreach part,$(ir_sweep_parts),$(IR_SWEEP_DIR)/fine/part_$(part).tsv): $(IR_SWEEP_DIR)/fine/part_%.tsv: \
+  $(IR_SWEEP_DIR)/fine/jobs.tsv $(ir_sweep_inputs)
+	$(call ir_sweep_part,fine,$*)
+
+# Tables of the coarse grid, and of all registrations with the verdict
+# The verdict is written only when every rail's worst is within the limit, so
+# a failed sweep is never taken as done.
+$(IR_SWEEP_DIR)/coarse.tsv: $(foreach part,$(ir_sweep_parts),$(IR_SWEEP_DIR)/coarse/part_$(part).tsv)
+	$(ir_sweep_script) collect $(IR_SWEEP_DIR)/coarse --table $@ --supply $(IR_SWEEP_SUPPLY_V)
+$(IR_SWEEP_DIR)/verdict: $(IR_SWEEP_DIR)/coarse.tsv $(foreach part,$(ir_sweep_parts),$(IR_SWEEP_DIR)/fine/part_$(part).tsv)
+	$(ir_sweep_script) collect $(IR_SWEEP_DIR)/coarse $(IR_SWEEP_DIR)/fine --table $(IR_SWEEP_DIR)/table.tsv \
+	  --supply $(IR_SWEEP_SUPPLY_V) --limit-pct $(IR_SWEEP_LIMIT_PCT) --signoff $(IR_SWEEP_RUN) | tee $@.tmp
+	mv $@.tmp $@
+
+.PHONY: ir-sweep ir-sweep-coarse ir-bumps
+ir-sweep:
+	rm -rf $(IR_SWEEP_DIR)/coarse $(IR_SWEEP_DIR)/fine $(IR_SWEEP_DIR)/power.tsv \
+	  $(IR_SWEEP_DIR)/coarse.tsv $(IR_SWEEP_DIR)/table.tsv $(IR_SWEEP_DIR)/verdict
+	$(MAKE) -j $(IR_SWEEP_JOBS) $(IR_SWEEP_DIR)/verdict
+
+# The coarse grid alone, without a verdict
+ir-sweep-coarse:
+	rm -rf $(IR_SWEEP_DIR)/coarse $(IR_SWEEP_DIR)/power.tsv $(IR_SWEEP_DIR)/coarse.tsv
+	$(MAKE) -j $(IR_SWEEP_JOBS) $(IR_SWEEP_DIR)/coarse.tsv
+
+# Sources of each rail's worst registration for the sign-off configuration
+# The table is written once every registration has its figure, over the
+# limit too, so that the sign-off command's own check can judge it.
+ir-bumps:
+	@test -s $(IR_SWEEP_DIR)/table.tsv || { echo "ir-bumps: no complete sweep in $(IR_SWEEP_DIR)"; exit 1; }
+	$(ir_sweep_script) bumps --table $(IR_SWEEP_DIR)/table.tsv --def $(IR_SWEEP_DEF) --out $(IR_SWEEP_BUMPS)
