@@ -6,22 +6,27 @@ hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
-the block in the core. Its figures come from the build of release 1.3,
-commit 65cb2d8 (``runs/release-6.rst``): release 1.2's recovered tile, and
-release 1.1's function built again as a new top on the same floorplan, then
-put through the same leakage recovery (``runs/area-1.rst``). A figure that
-names another run comes from that run.
+the block in the core. Its figures come from the build of release 1.4
+(``runs/release-7.rst``): release 1.2's recovered tile,
+and a top built as release 1.3's was, from release 1.1's function with the
+fill port's A buffers closed at their last beat. A figure that names another
+run comes from that run.
 
-What changes for you in release 1.3 is the top's implementation: its
-netlist, GDS, SPEF files and Liberty views, and the database that holds them.
-The top's standard cells are placed and routed anew, 29,918 of them where
-release 1.2 had 56,300. The outline, the pins (layer, shape and place of
-each), the LEF abstract (byte for byte release 1.2's), the tiles' and SRAMs'
-places, the power grid, the constraints and port budgets and the function
-are release 1.1's, and the tile's files are release 1.2's. The scan chains
-of the top's own logic were stitched anew: the same ports, with new members
-and order (section Scan).
+What changes for you in release 1.4 is the top's implementation (netlist,
+GDS, SPEF files, Liberty views and database, with 29,909 standard cells
+placed and routed anew) and three rules. A beat of an A buffer's next content
+may now follow its last beat on the fill port without a gap (*ALMADA-DPA
+interface*, section Buffer full flags). In scan shift, drive ``clk`` and
+``pclk`` in phase from one shift clock, and give ``scan_en`` its settling
+time (section Scan). The drop is now given for the worst offset of the
+core's bump grids (section Power). The outline, the pins, the LEF abstract,
+the tiles' and SRAMs' places, the power grid, the port budgets and the
+functional and capture constraints are release 1.3's, and the tile's files
+are release 1.2's. The top's scan chains have the same ports, with new
+members and order.
 
+Release 1.3 placed and routed release 1.1's function anew on the same
+floorplan, with 29,918 standard cells where release 1.2 had 56,300.
 Release 1.2 changed only the threshold flavour of cells of release 1.1's
 layouts, so its GDS, Liberty views and netlists differed from release 1.1's
 and its outline, pins, wires, parasitics, constraints and function did not.
@@ -149,48 +154,47 @@ from flat timing of both levels' netlists and parasitics, without derates:
      - Skew (limit)
    * - SS
      - Whole block
-     - 59,731
-     - 399.6
-     - 438.9
-     - 480.5
-     - 80.9 (100)
+     - 59,747
+     - 415.1
+     - 447.0
+     - 500.4
+     - 85.3 (100)
    * - SS
      - Worst tile, ``u_tile3``
      - 6,546
-     - 412.4
-     - 441.8
-     - 465.2
-     - 52.8 (80)
+     - 415.1
+     - 444.3
+     - 467.7
+     - 52.7 (80)
    * - FF
      - Whole block
-     - 59,731
-     - 237.6
-     - 272.6
-     - 290.5
-     - 52.8 (100)
+     - 59,747
+     - 251.4
+     - 277.0
+     - 299.5
+     - 48.0 (100)
    * - FF
      - Worst tile, ``u_tile3``
      - 6,546
-     - 259.9
-     - 277.4
-     - 288.8
-     - 28.9 (80)
+     - 261.8
+     - 279.2
+     - 290.6
+     - 28.7 (80)
 
-Balance the core's tree against the block's mean insertion delay, 439 ps at
-SS and 273 ps at FF (443 and 274 ps in release 1.2, whose skew was 88.9 ps at
-SS and 50.7 ps at FF). The port budgets count from that mean, so a core
-register that is clocked at the mean sees exactly the budgets of the next
-section. The worst register of the block is 481 ps from the pin at SS, within
-the limit of 600 ps.
+Balance the core's tree against the block's mean insertion delay, 447 ps at
+SS and 277 ps at FF (439 and 273 ps in release 1.3). The port budgets count
+from that mean, so a core register that is clocked at the mean sees exactly
+the budgets of the next section. The worst register of the block is 500 ps
+from the pin at SS, within the limit of 600 ps.
 
 The hand-off report is computed from the hand-off parasitics. The sign-off
 run extracts the layout on its own, and the project's check of the block's
-clock on those parasitics gives a larger skew, 81.9 ps at SS
-(``runs/release-6.rst``).
+clock on those parasitics gives 79.4 ps at SS (``runs/release-7.rst``).
 
-``pclk`` is asynchronous to ``clk`` and needs no balancing against it. Its 85
-registers see 103 to 115 ps of insertion at SS. In scan shift both clocks run at
-100 MHz.
+``pclk`` is asynchronous to ``clk`` in functional operation and capture,
+and needs no balancing against it. Its 84 registers see 88 to 98 ps of
+insertion at SS. In scan shift drive both clocks in phase from one 100 MHz
+shift clock (section Scan).
 
 Port timing
 -----------
@@ -243,8 +247,9 @@ The block is fully scanned in 36 chains with ``scan_in[i]`` and
 ``scan_out[i]`` at the ends of chain i. Hold ``test_mode`` high in shift and
 capture and low in functional operation. ``scan_en`` is high in shift and low
 in capture. In test mode the reset synchronizers are bypassed and the clock
-gates open under ``scan_en``. Shift runs at 100 MHz, and capture at the
-functional clock rates.
+gates open under ``scan_en``. Shift runs at 100 MHz, with ``clk`` and
+``pclk`` driven in phase from one shift clock, and capture at the functional
+clock rates.
 
 .. list-table::
    :header-rows: 1
@@ -257,18 +262,17 @@ functional clock rates.
      - ``u_tile``\ t
      - 1,637, 1,637, 1,637 and 1,635
      - none, since each tile chain is on ``clk`` alone
-   * - 32 and 33
+   * - 32
+     - The top's own logic, starting with its 83 ``pclk`` flops
+     - 1,863
+     - one (DLLx1_ASAP7_75t_R, ``scan_lockup_0_0``), where the chain
+       passes from ``pclk`` to ``clk`` flops
+   * - 33, 34 and 35
      - The top's own logic
-     - 1,859 each (1,861 and 1,858 in releases 1.1 and 1.2, 1,858 each in
-       release 1.0)
-     - one each (DLLx1_ASAP7_75t_R), where the chain passes from ``pclk``
-       to ``clk`` registers
-   * - 34 and 35
-     - The top's own logic
-     - 1,859 and 1,858 (1,858 each)
+     - 1,863, 1,863 and 1,862
      - none
 
-The chains hold 59,803 scan flops. The kit's scan flop has only an inverted
+The chains hold 59,819 scan flops. The kit's scan flop has only an inverted
 output, so a pattern arrives at ``scan_out`` after exactly the chain's length
 in shift cycles, inverted where the chain holds an odd number of flops. The
 project's scan check shifts every chain of the routed block
@@ -278,9 +282,23 @@ Release 1.1 put its three new flops (the ``presetn`` synchronizer and
 ``requests_enabled``) on chain 32, after the request synchronizer. Release
 1.3 stitches the top's four chains anew on its own placement, in equal shares
 west to east, and orders each chain by the clock leaf that its flops hang on
-once the tree is built, which keeps most shift paths on one leaf. Members and
-order of chains 32 to 35 therefore differ from release 1.2's; take them from
-the netlist. The tile chains are unchanged.
+once the tree is built, which keeps most shift paths on one leaf. Release 1.4
+does the same on its own layout, which puts every ``pclk`` flop at the head
+of chain 32, so only that chain has a lockup latch (release 1.3 had one on
+each of chains 32 and 33). Members and order of chains 32 to 35 differ from
+release to release; take them from the netlist. The tile chains are
+unchanged.
+
+Because ``clk`` and ``pclk`` shift in phase, the hop from the lockup latch to
+the first ``clk`` flop of chain 32 is timed in shift for setup and hold, with
+several ns to spare. ``scan_en`` is held constant in every timing mode, so no
+check times its change. From the pin it reaches its last load, a scan flop
+of ``u_tile6``, 0.996 ns later at SS and 0.506 ns later at FF, with the
+constraints' input driver and no input delay (``make check-scan-en``, flat,
+on the sign-off parasitics). After the last shift edge, give ``scan_en`` at
+least that settling time, plus the flop's setup time, before the capture
+edge at the ``clk`` pin, and the same before the first shift edge after
+capture.
 
 Power
 -----
@@ -299,12 +317,16 @@ straps and pieces of the M1 and M2 rails, which need no connection from the
 core.
 
 The block's grid is fed at points that model the core's bump array: a 60 um
-grid for each rail, the VDD bumps offset by half a pitch from the VSS bumps,
-and a round pad 16 um across at each bump that feeds every M9 strap of its
-net beneath it (*ALMADA-DPA plan*, section Power and IR drop). Connect the
-core's supply with bumps at least this dense and pads at least 16 um across.
-The block's static drop is 1.56% on VDD and 1.51% on VSS of its own 2% share,
-counted from those pads, and a tile's own drop of 0.17% comes on top. If the
+grid for each rail and a round pad 16 um across at each bump that feeds every
+M9 strap of its net beneath it (*ALMADA-DPA plan*, section Power and IR
+drop). Each rail's grid was analysed at every offset from the block over one
+60 um cell, without bumps whose centre is off the die, so the grids may lie
+at any offset. Connect the core's supply with bumps at least this dense and
+pads at least 16 um across. At the worst offset of each rail, with VDD bumps
+at (57, 21) um from the block's origin and VSS bumps at (54, 21) um, each
+grid going on every 60 um, the block's static drop is 1.76% on VDD and 1.75% on VSS of its own 2% share, counted
+from those pads (run signoff-13-top, ``runs/ir-1.rst``), and a tile's own
+drop of 0.17% comes on top. If the
 core's bump map is sparser or its pads smaller, the block's drop must be
 analyzed again. The drop in the core's grid and package above the pads is
 not part of the block's budget.

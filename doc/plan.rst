@@ -418,8 +418,13 @@ ports are given in *ALMADA-DPA interface*, section Buffer full flags. A pass
 starts only when both of its buffers are full.
 
 A beats enter a holding register, which writes its four words into the A SRAM
-in four cycles while the port takes other beats. An A buffer is released in
-the cycle of its last read. The first beat of its next content then moves from
+in four cycles while the port takes other beats. The full flag counts a data
+beat when its last word is written, up to eight cycles after the beat left
+the head of the port, so the port keeps a count of its own: an A buffer
+closes to data and scale beats once 66 beats have left the head since its
+last release or reset, and opens again at the release. A beat of the next
+content that follows the last beat on the port without a gap therefore waits
+for the release. An A buffer is released in the cycle of its last read. The first beat of its next content then moves from
 the head of the port into the holding register in that same cycle, and its
 writes start in the next cycle. During the last write of a content the
 sequencer sees the flag as full in the next cycle, so the first read of the
@@ -551,6 +556,14 @@ gate.
 
 There are 36 scan chains: chains 4t to 4t + 3 run through tile t, and chains
 32 to 35 through the top's own logic. Chains are balanced within each level.
+
+In shift the tester drives ``clk`` and ``pclk`` in phase from one shift
+clock. A chain that holds ``pclk`` flops passes from them to ``clk`` flops
+through a lockup latch on ``pclk``, and that hop is timed for setup and hold
+like any shift path. The other paths from ``pclk`` flops into ``clk`` end at
+pins that shift does not use while ``scan_en`` is high (scan flops' data
+inputs, clock-gate enables and the seed SRAM's inputs), so in shift they keep
+the crossings' bound and drop hold, as in the other modes.
 
 Partitions
 ----------
@@ -942,8 +955,11 @@ activity of the testbench's workload run.
 
 The top is fed at points that model the core's bump array on M9, not along
 every strap. Until the core's bump map is known, the plan places VDD and VSS
-bumps on a 60 um grid each, with the two grids offset by half a pitch in
-both directions. Each bump is modelled by a round pad 16 um across, which is
+bumps on a 60 um grid each. The die is no multiple of 60 um, so the eight
+copies in a core see the grids at different offsets: each rail's grid is
+therefore moved over one 60 x 60 um cell, bumps whose centre falls off the
+die are left out, and the block is signed off at each rail's worst offset
+(``make ir-sweep``). Each bump is modelled by a round pad 16 um across, which is
 small for that pitch and so errs toward more drop. The pad lands on every M9
 strap of its net that crosses it, and the analysis feeds each such strap at
 points at most 4 um apart along the pad. A single point for each bump would

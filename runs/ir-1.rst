@@ -170,11 +170,21 @@ limit of 1.2%, fails with exit code 1 (``build/ir-sweep-limit/collect.log``)::
 A pitch of 600 um leaves VDD without a bump on the die, and
 ``bump_points.py`` stops with "no VDD bump feeds the die".
 
+Sign-off at the worst registration
+----------------------------------
+
+The record run of the new top (signoff-13-top, on the same DEF) read these
+sources and passed its IR check, equal to the cross-check within 0.01 mV::
+
+    drop/VDD  1.7583 % (at most 2), 11.1 mV at u_tile4 (55.624, 45.9)
+    drop/VSS  1.7538 % (at most 2), 11 mV at u_tile0 (55.432, 237.06)
+
+``make ir-sweep`` now runs in OpenROAD by default, with the cross-check's
+12 um and 3 um grids, and reads the power table of ``build/signoff/dpa_top-fix``.
+
 What was not checked
 --------------------
 
-* The sign-off command's own IR check has not yet run on the new sources. The
-  sign-off run named above read the committed registration.
 * The cross-check is coarser than the layout tool's sweep: 12 um over the
   cell and 3 um near each rail's worst, 101 registrations. A worse offset
   between its grid points was not ruled out, and the layout tool's 2 um

@@ -86,3 +86,7 @@ signoff-11-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 signoff-11-top,signoff,0.045,0.000,0.007,0,0,5058.3
 release-6-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 release-6-top,signoff,0.045,0.000,0.007,0,0,5058.3
+fix-build-1-rec,recovery,0.060,0.000,0.011,0,0,5055.1
+signoff-12-top,signoff,0.052,0.000,0.006,0,0,5055.1
+signoff-13-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+signoff-13-top,signoff,0.052,0.000,0.006,0,0,5055.1

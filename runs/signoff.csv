@@ -88,6 +88,25 @@ dpa_top-eco,setup_slack_ns,0.150377
 dpa_top-eco,synth_cells,21237
 dpa_top-eco,timed_endpoints,55014
 dpa_top-eco,wire_length_um,808733
+dpa_top-fix,bench_bf16_macs_per_cycle,64
+dpa_top-fix,bench_cycles,10037
+dpa_top-fix,bench_fp8_macs_per_cycle,256
+dpa_top-fix,bench_lanes_per_tile,4
+dpa_top-fix,bf16_macs_per_cycle_at_4_lanes,64
+dpa_top-fix,cell_area_um2,5055.12
+dpa_top-fix,core_area_um2,49921
+dpa_top-fix,die_area_um2,128228
+dpa_top-fix,excepted_endpoints,17353
+dpa_top-fix,exceptions,17
+dpa_top-fix,fp8_macs_per_cycle_at_4_lanes,256
+dpa_top-fix,hold_slack_ns,0.006326
+dpa_top-fix,max_delays_ns,16.176
+dpa_top-fix,period_ns,1.176
+dpa_top-fix,power_mw,150.066
+dpa_top-fix,setup_slack_ns,0.052402
+dpa_top-fix,synth_cells,21312
+dpa_top-fix,timed_endpoints,55106
+dpa_top-fix,wire_length_um,715246
 dpa_top-rec,bench_bf16_macs_per_cycle,64
 dpa_top-rec,bench_cycles,10037
 dpa_top-rec,bench_fp8_macs_per_cycle,256
