@@ -6,8 +6,8 @@ hardened tile ``dpa_tile``, 11 SRAM macros, the B permutation network and the
 control. It runs on one compute clock at 850 MHz and an asynchronous APB
 clock, and it has one supply pair. The ports, registers and formats are
 specified in *ALMADA-DPA interface*. This guide is for the engineer who places
-the block in the core. Its figures come from the build of release 1.4
-(``runs/release-7.rst``): release 1.2's recovered tile,
+the block in the core. Its figures come from the build of release 1.4,
+commit aacbfa0 (``runs/release-7.rst``): release 1.2's recovered tile,
 and a top built as release 1.3's was, from release 1.1's function with the
 fill port's A buffers closed at their last beat. A figure that names another
 run comes from that run.

@@ -99,4 +99,32 @@ scan_en settling time. ``make views`` built the hand-off set.
 The release run
 ---------------
 
-Not run yet at the time of this record.
+A clean clone of commit aacbfa0, with an empty build folder, ran ``make
+signoff SIGNOFF_FLAGS=--release``. It rebuilt the tile, release 1.0's top,
+the ECO, the tile's recovery and the new top with its recovery in about 13
+minutes, and gave (runs release-7-tile and release-7-top)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpa_tile-rec: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dpa_top-fix: 31 passed; not applicable: antenna, rebuilt, faults
+    checks-fix: every step passed
+    signoff: every step passed
+
+``make views`` then built the hand-off set::
+
+    handoff: 41 files in build/handoff
+    handoff: PASS
+
+Its 189 databases, DEF, GDS, netlists, SPEF, Liberty and LEF files and stage
+stamps of the tile, release 1.0's top, the ECO, the tile's recovery and the
+new top equal the record build's byte for byte (the new top's GDS sha256
+8d0735470824e817, its DEF 44cbe8dafeb8ea14). The picture of the README,
+``runs/release-7-top.png``, and the threshold flavours,
+``runs/release-7-top-vt.png``, were drawn by ``make fix-picture`` from the
+record build's DEF, which is the release build's.
+
+After the run, the reason of the lockup-latch allowance in the top's common
+sign-off settings was reworded to hold for every release (one latch on chain
+32 in release 1.4, one on each of chains 32 and 33 before). No check reads
+that text.

@@ -90,3 +90,5 @@ fix-build-1-rec,recovery,0.060,0.000,0.011,0,0,5055.1
 signoff-12-top,signoff,0.052,0.000,0.006,0,0,5055.1
 signoff-13-tile,signoff,0.042,0.000,0.009,0,0,5160.9
 signoff-13-top,signoff,0.052,0.000,0.006,0,0,5055.1
+release-7-tile,signoff,0.042,0.000,0.009,0,0,5160.9
+release-7-top,signoff,0.052,0.000,0.006,0,0,5055.1

@@ -37,7 +37,7 @@ reason = "the layout swaps every flop of the top for its scan twin after the flo
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "chains 32 and 33 hold pclk and clk flops; a low-transparent latch on the launching clock between the segments keeps shift safe across the skew between the two trees"
+reason = "where a chain of the top passes from pclk flops to clk flops (chains 32 and 33 up to release 1.3, chain 32 in release 1.4), a low-transparent latch on the launching clock between the segments keeps shift safe across the skew between the two trees"
 
 # port bits that the interface defines and the engine ignores
 [[allow]]
