@@ -319,9 +319,9 @@ core.
 The block's grid is fed at points that model the core's bump array: a 60 um
 grid for each rail and a round pad 16 um across at each bump that feeds every
 M9 strap of its net beneath it (*ALMADA-DPA plan*, section Power and IR
-drop). Each rail's grid was analysed at every offset from the block over one
-60 um cell, without bumps whose centre is off the die, so the grids may lie
-at any offset. Connect the core's supply with bumps at least this dense and
+drop). Each rail's grid was analysed at offsets 12 um apart over one 60 um
+cell and 3 um apart near its worst, without bumps whose centre is off the
+die; offsets between those points were not analysed. Connect the core's supply with bumps at least this dense and
 pads at least 16 um across. At the worst offset of each rail, with VDD bumps
 at (57, 21) um from the block's origin and VSS bumps at (54, 21) um, each
 grid going on every 60 um, the block's static drop is 1.76% on VDD and 1.75% on VSS of its own 2% share, counted
@@ -348,9 +348,9 @@ What the figures rest on
 * The leakage recovery keeps 30 ps of setup at SS at each level and in flat
   timing through guard bands of 35 to 58 ps in the flow's timer, derived from
   release 1.1's sign-off runs (*ALMADA-DPA plan*, section Leakage recovery)
-  and used unchanged on release 1.3's top. Sign-off reads 42.1 ps in the tile
-  and 45.5 ps in the top, and the project's flat check 41.0 ps
-  (``runs/release-6.rst``).
+  and used unchanged on release 1.4's top. Sign-off reads 42.1 ps in the tile
+  and 52.4 ps in the top, and the project's flat check 41.0 ps
+  (``runs/release-7.rst``, ``runs/signoff.csv``).
 * The SRAMs have no layout in the kit, so the GDS holds empty cells for them
   and no rule was checked inside them.
 

@@ -401,8 +401,10 @@ every register is 32 bits wide at a word address.
 
 Every access is passed to the clk domain by a four-phase request and
 acknowledge handshake, so it takes several cycles of both clocks. At the rated
-clocks an access takes at most 8 ``pclk`` cycles (40 ns) from its setup phase
-to the end of its access phase, the wait for the seed SRAM included. An access
+clocks an access takes at most 9 ``pclk`` cycles (45 ns) from its setup phase
+to the end of its access phase, the wait for the seed SRAM and for the
+previous access's handshake included (*ALMADA-DPA plan*, section Clocks,
+resets and modes). An access
 ends with ``apb_pslverr`` high, and changes nothing, when it writes with
 ``apb_pstrb`` other than 4'b1111, writes a read-only register, writes a
 pattern in use, or addresses no register.

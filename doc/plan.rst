@@ -525,6 +525,25 @@ then (DR-25). The three new flops are scan flops on chain 32, beside the
 request synchronizer, with the presetn synchronizer's first stage feeding
 only its second stage (DR-26).
 
+The longest APB access follows from the handshake and the seed SRAM's hold,
+with T the clk period (1.176 ns). The slave raises ``request`` at the ``pclk``
+edge t0 that ends the setup phase. The clk side sees it two clk edges later,
+the first of them at most T after t0. A seed access is launched in that
+cycle, or after a wait W: the sequencer keeps the seed SRAM from a pass's
+first slot entering the 7-cycle delay line toward the A stream until its
+counter's read and write-back 4 cycles after the confirmation, so W is at
+most 11 cycles. A read of ``SEED_LOW`` then takes the grant, the read and the
+acknowledge at three more edges (a write two, another register one), so the
+acknowledge rises by t0 + (5 + W) T, at most t0 + 18.8 ns. Its synchronizer
+takes it by the fourth and fifth ``pclk`` edges after t0, ``apb_pready`` rises
+at the sixth and is sampled at the seventh: 8 ``pclk`` cycles with the setup
+phase. An access starts only once the previous access's acknowledge has
+returned to zero. That acknowledge falls at most 3 T after the previous
+``apb_pready`` rose, before the edge that samples it, and its synchronizer
+shows the fall one ``pclk`` edge after that one, so an access whose setup
+phase directly follows the previous access starts one edge later: 9 ``pclk``
+cycles (45 ns) in all. A tenth cycle would need W of 13 or more.
+
 Clock gates sit behind a wrapper (``dpa_clock_gate``). Every clock gate is
 open while its domain is in reset, so that gated registers see the clock edges
 of the synchronous reset (DR-8).
